@@ -1,0 +1,34 @@
+{
+  "top": "wseg",
+  "files": [
+    "rtl/wseg_sram_256x128.sv",
+    "rtl/wseg_sram_256x64.sv",
+    "rtl/wseg_sram_64x256.sv",
+    "rtl/wseg_clock_gate.sv",
+    "rtl/wseg_sync.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.851, "target_ns": 0.851},
+    {"port": "ring_clk", "period_ns": 4.0, "target_ns": 4.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "more_resets": [
+    {"port": "ring_rst_n", "active": "low", "sync": true}
+  ],
+  "bench": {
+    "top": "wseg_tb",
+    "files": ["tb/wseg_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/wseg_ref.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/wseg_func.sdc"]},
+  "goal": {"figure": "lane_throughput_pct", "claimed": null},
+  "lineage": {"kind": "own", "documents": ["clash-prelude 0.10.5 changes: readNew, the read-after-write adapter of a read-before-write block RAM"]}
+}

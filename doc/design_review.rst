@@ -1,0 +1,122 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and later by a second reading of the plan. Each
+row gives a case that broke the plan, how it was fixed and what covers it now.
+A finding whose cover has not yet run is marked as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A blockage of a reserved M7 track plus its spacing left no legal M7
+       track between two reserved ones, so the clock trunk and the supply path
+       from M8 to M6 could not be routed.
+     - high
+     - The obstruction covers only the wire's footprint (0.032 um on the track
+       centre). M7 supply straps are 0.032 um wide on free tracks.
+     - Rule report on the routed database and GDS, and router DRC on a routed
+       run (open: no routed run yet)
+   * - R2
+     - With the window read again every loop, 4 KiB one-SGE sends at MULPDU
+       1,448 loaded bank 0 with four accesses per three descriptors, which
+       capped throughput near 0.75 descriptors a cycle.
+     - high
+     - A lane keeps its window and reads only the entries that enter it.
+       Entry j of slot w lies in bank (j + w) mod 8, so first entries spread
+       over all banks.
+     - Testbench runs ``workload`` and ``single_sge``
+   * - R3
+     - Requests for QPs 0 and 4 two cycles apart needed a write-back and a
+       read of bank 0 in one cycle, and a ring write that disabled a QP
+       between its read and write-back was overwritten by the stale word.
+     - high
+     - One scheduler per context bank, write-backs first, intake stalls on
+       conflict. Ring accesses use the same read-modify-write pipeline and
+       its bypass.
+     - Murphi model of the context pipeline, testbench run ``context``
+   * - R4
+     - In-order slot allocation let a 1 MiB write hold ``wr_ready`` low for
+       about 3,600 cycles, and a stalled ``desc1`` filled every lane.
+     - high
+     - WQE slots come from a free list. Dispatch keeps acceptance order per
+       port, and one port holds at most ``LANES`` - 1 lanes.
+     - Testbench run ``long_message``
+   * - R5
+     - An SGE count of 12 wrote into the next slot's entries, and a MULPDU of
+       18 on a send gave a payload of 0, so the message never ended.
+     - high
+     - An SGE count above 8 is refused at the header. The ring refuses a
+       MULPDU outside 64 to 9,216 on an enabled context.
+     - Testbench run ``errors``
+   * - R6
+     - Turned macros made the WQE row 336 um long in a 300 um core, and the
+       intake's macros covered 66% of their region.
+     - high
+     - Every macro stands upright in north and south edge rows of
+       back-to-back pairs, with pin channels onto a central logic band.
+     - Placement picture and congestion map, floorplan check of macro
+       orientation
+   * - R7
+     - Turned macros put their M4 supply stripes parallel to the M5 straps,
+       so 8 of 22 macros reached no strap.
+     - medium
+     - Macros stay upright (R0 or mirrored about the vertical axis).
+     - Sign-off grid and macros checks (open: no whole sign-off yet)
+   * - R8
+     - A two-stage reset synchronizer kept the ring node in reset for two
+       more edges, so a frame beat then was lost.
+     - medium
+     - Both resets are synchronous with port budgets. The ring node takes a
+       frame on the edge after the one that samples ``ring_rst_n`` high.
+     - Testbench run ``reset_ring``
+   * - R9
+     - A registered ``wr_ready`` counted a beat for the host on the edge that
+       first sampled reset, and the input register was cleared on that edge.
+     - medium
+     - The specification drops a beat taken on that edge, and the ports hold
+       ready and valid low from the next cycle on.
+     - Testbench runs ``reset_core`` and ``reset_both``
+   * - R10
+     - Back-to-back two-beat sends overwrote the register from which the
+       first window was read.
+     - medium
+     - The first window comes from the banks. The latency plan spends 12 of
+       the 16 cycles.
+     - Testbench run ``latency``
+   * - S1
+     - A read response for a QP disabled by a core reset or by teardown was
+       cut with a MULPDU of 0, giving a payload limit of 65,522 bytes or a
+       message that never ends.
+     - high
+     - A read response for a disabled QP is taken, dropped and answered with
+       a ``QP_DISABLED`` completion.
+     - Testbench run ``errors``
+   * - S2
+     - The post-reset clear overwrote a context that the ring had already
+       written and acknowledged.
+     - high
+     - Ring context accesses are held in the crossing, unanswered, until the
+       clear has finished.
+     - Murphi model of the context pipeline, testbench run ``reset_core``
+   * - S3
+     - A single read-response FIFO could not hand port 1 its oldest message
+       while port 0 was stalled with an older one at the head.
+     - high
+     - The read-request queue is 128 addressed slots with a free list, and
+       the dispatcher carries the slot number.
+     - Murphi model of message ordering, testbench run ``long_message``
+   * - S4
+     - Four zero-length SGEs ahead of a non-empty one gave a zero-byte cut,
+       so the lane either sent spurious header-only segments or hung.
+     - high
+     - The intake refuses a zero-length SGE with ``BAD_SGE_LENGTH``. A
+       zero-length message carries no SGE.
+     - Testbench run ``errors``

@@ -1,0 +1,321 @@
+Wainwright-SEG specification
+============================
+
+Wainwright-SEG (``wseg``) is the transmit segmenter of a 2x400G iWARP RDMA
+NIC. It takes sends, RDMA writes and read responses, cuts each message into
+DDP segments that each fill one TCP segment, and hands one 512-bit segment
+descriptor per segment to one of the two TCP transmit engines. CRC32c and the
+payload itself are added downstream. The block is closed as one flat level on
+ASAP7 at 1.175 GHz.
+
+What is seen at the ports and through the register ring is specified in the
+Wainwright-SEG interface document. This document covers the plan behind it:
+the units, memories, clocks and resets, the floorplan and power grid, and the
+budgets from which the sizes were derived. The microarchitecture of the units
+is described in the intake and segmenter documents.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Memories
+   * - Intake
+     - ``wseg_intake``
+     - Parses beats, checks errors, looks up and updates the QP context,
+       writes SGEs and WQEs, builds error completions
+     - context store, 4 x ``fakeram_256x128``
+   * - WQE store
+     - ``wseg_wqe_store``
+     - 256 slots of 512 bits with a free list
+     - 8 x ``fakeram_256x64``, one address for all eight
+   * - Scatter-list store
+     - ``wseg_sgl_store``
+     - 2,048 SGEs, entries 8w to 8w+7 for slot w, entry j in bank (j + w) mod 8
+     - 8 x ``fakeram_256x128``
+   * - Read-request queue
+     - ``wseg_rrq``
+     - 128 addressed slots of 256 bits with a free list
+     - 2 x ``fakeram7_64x256``, even slots in bank 0, odd in bank 1
+   * - Dispatcher
+     - ``wseg_dispatch``
+     - Keeps acceptance order per descriptor port and hands messages to lanes
+     - none
+   * - Bank crossbar
+     - ``wseg_xbar``
+     - Grants each scatter-list bank once a cycle and steers its output to a
+       lane's window
+     - none
+   * - Walker lane
+     - ``wseg_lane`` (``LANES`` copies)
+     - Cuts one segment every eight cycles and builds its descriptor
+     - none
+   * - Arbiter
+     - ``wseg_arbiter``
+     - Round-robin from lanes onto ``desc0`` and ``desc1``, output register
+       and skid buffer per port
+     - none
+   * - Completion
+     - ``wseg_cpl``
+     - Queues completions and drives ``cpl_*``
+     - none
+   * - Ring node
+     - ``wseg_ring``
+     - Register ring node on ``ring_clk`` with a request/acknowledge crossing
+       into ``core_clk``
+     - none
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers ``wseg_sram_256x128``, ``wseg_sram_256x64``, ``wseg_sram_64x256``,
+``wseg_clock_gate`` and ``wseg_sync``. Every macro is single-port, reads old
+data on a write, and has its output registered before any logic beyond the
+crossbar mux.
+
+Sizes
+-----
+
+Lane count
+~~~~~~~~~~
+
+A lane needs eight cycles for a segment (prefix sums, cut decision, next index
+and offset, window shift, refill request, bank access and crossbar steer), so
+``LANES`` lanes give at most ``LANES``/8 descriptors a cycle, shared by the
+two descriptor ports. Eight lanes sustain one descriptor a cycle. The bar is 95%
+of that rate on the workload, that is 950 descriptors per 1,000 cycles with
+eight lanes. ``LANES`` is the size parameter (3 to 10) and is set from the
+first synthesis, to come nearest the planned 76,000 instances.
+
+Scatter-list banks
+~~~~~~~~~~~~~~~~~~
+
+The workload's messages are 4 to 16 KiB with 1 to 8 SGEs at a MULPDU of
+1,448 bytes, so an average message of 10 KiB gives about 7.2 segments and
+4.5 SGEs. Each SGE is written once by the intake and read once by a lane,
+which is about 1.25 bank accesses per descriptor against eight banks each
+giving one access a cycle. Bandwidth is therefore not the limit. Conflicts
+are, because the entries of one slot must not pile onto one bank. Entry j of
+slot w is placed in bank (j + w) mod 8, so four consecutive entries of a
+window hit four banks, and the first entries of different slots spread over
+all eight.
+
+Queues
+~~~~~~
+
+The WQE store has 256 slots and the read-request queue 128. Both are managed
+by free lists, so a long message ties up only its own slot. Each descriptor
+port has an acceptance-order queue of 32 messages. One port can hold at most
+``LANES`` - 1 lanes, so a stalled port leaves a lane to the other.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 0.851 ns (1.175 GHz)
+     - everything but the ring node's ring side
+   * - ``ring_clk``
+     - 4.0 ns (250 MHz), asynchronous to ``core_clk``
+     - ring node
+   * - both in mode ``shift``
+     - 10 ns (100 MHz)
+     - scan shift
+
+``core_clk`` enters at the middle of the north edge. Its trunk, every clock
+net above the last buffer level, is routed on M6 and M7 only: an M7 spine
+south to the centre of the block and M6 branches east and west to the intake,
+the scatter-list store, the lanes and the arbiter. The spine avoids the
+reserved M7 tracks. SRAM clock pins hang on the register tree rather than on
+a separate macro tree, so that the macros and the registers that they feed
+see the same insertion delay. Skew is at most 60 ps at every corner.
+
+Each lane and each port's output stage has its own clock gate, enabled while
+it holds work. Synthesis may add data-enable gates. The test enable of every
+gate is ``scan_en``.
+
+Both resets are synchronous to their own clock and timed like the interface
+beside them. ``core_rst_n`` is registered at the pin and spread through a
+pipelined reset tree, since the scan flops of the kit have no asynchronous
+reset. The ring crossing is a four-phase request/acknowledge handshake with a
+two-stage synchronizer in each direction, and each reset also clears its half
+of the crossing through a synchronizer into the other domain.
+
+Scan
+~~~~
+
+There are 17 scan chains: chains 0 to 15 on ``core_clk`` and chain 16 on
+``ring_clk``. Plain flip-flops are swapped for scan flip-flops after the
+floorplan and stitched by location after a first global placement. No chain
+ends on the first stage of a synchronizer. The kit's scan flip-flop has only
+an inverted output, so the chains invert from flop to flop.
+
+Budgets
+-------
+
+All figures are at the slow corner (SS, 0.63 V, 100 C) with 5% OCV.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Period less setup uncertainty
+     - 851 - 25 = 826 ps
+   * - SRAM clock to output (typical-only view, 10% derate)
+     - 218 x 1.1 = 240 ps, which leaves about 540 ps from a bank output to the
+       crossbar register
+   * - SRAM input setup (derated)
+     - 55 ps
+   * - Input ports to the first register
+     - 526 ps (``wr_*``, ``core_rst_n``), 401 ps (``rr_*``)
+   * - Register next to the pins to output ports
+     - 446 ps (descriptors), 486 ps (completions)
+   * - Ring ports
+     - 4,000 - 25 - 1,800 = 2,175 ps
+   * - SLVT share
+     - at most 25% of instances, LVT is unrestricted
+
+Latency
+~~~~~~~
+
+From the edge that accepts a work request's last beat to the first descriptor
+valid, the bound is 16 cycles. The plan spends 12.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - Input register
+     - 1
+   * - Scatter write and context update
+     - 2
+   * - Dispatch
+     - 1
+   * - First window read from the banks and crossbar steer
+     - 2
+   * - Prefix sums and cut
+     - 3
+   * - Descriptor build
+     - 1
+   * - Arbiter and port register
+     - 2
+
+Read responses meet the same bound. The first window always comes from the
+banks, never from a register that a following request can overwrite.
+
+Floorplan
+---------
+
+Data flows from west to east. The ``wr_*`` and ``rr_*`` pins take the west
+edge, the descriptor and completion pins the east edge, and the ring, scan
+and clock pins the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Size (um)
+     - Count
+     - Area (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.0
+     - 12
+     - 16,854
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 8
+     - 5,618
+   * - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 2
+     - 3,112
+   * - all macros
+     -
+     - 22
+     - 25,584
+
+Every macro stands upright (R0, or mirrored about its vertical axis), because
+its pins lie along one long vertical edge and its M4 supply stripes run east
+to west, so that the M5 straps cross them. The macros form two rows, one flush
+with the north edge and one with the south edge, starting about 25 um from the
+west edge so that the intake's input registers can use the whole height of
+the west edge. In each row the macros stand in back-to-back pairs whose pin
+edges face a vertical channel of about 8 um, and every channel opens onto the
+logic band between the rows. Two 256x64 banks stack in one 84 um slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the row, west to east
+     - North row
+     - South row
+   * - Intake memories
+     - WQE banks 0 to 3, context banks 0 and 1
+     - WQE banks 4 to 7, context banks 2 and 3
+   * - Read-request queue
+     - bank 0
+     - bank 1
+   * - Scatter-list banks
+     - banks 0 to 3
+     - banks 4 to 7
+
+The logic band between the rows holds the intake at the west end, the
+crossbar beside the scatter-list channels, then the lanes, which continue over
+the full height east of the rows, and the arbiter against the east edge.
+
+The outline is a rectangle of about 1.3:1 at 56% starting utilization,
+counting the standard cells of the scan netlist and the macros. The core
+area is therefore (cell area + 25,584 um2) / 0.56. The floorplan script
+derives the width and height from that area and the aspect ratio, snapped to
+the row and track grids, and prints the derivation. The outline is fixed at
+RTL freeze.
+
+Power grid
+----------
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps of the minimum
+width (0.032 um) on free M7 tracks only, and M8 and M9 straps that are the
+block's supply pins. The M7 straps are the only path from M8 down to M6, so
+their number is sized for the drop. The macros' M4 supply stripes are crossed
+by M5 straps. The static IR drop must stay within 3% on each rail at the
+workload's power, with every SRAM counted at 1.5 mW.
+
+Manufacturability rules
+-----------------------
+
+One flow script applies the product's rules to the kit at build time, and
+each rule only tightens it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - How the flow applies it
+   * - Every third M7 track is reserved for top-level feedthroughs
+     - M7 tracks are counted from the die's west edge on the kit's M7 grid
+       (pitch 0.064 um, offset 0.016 um). Tracks 0, 3, 6 and so on are
+       reserved, and each is covered by a routing obstruction of exactly the
+       wire's footprint (0.032 um, centred on the track), so that the
+       router's own spacing keeps the two free tracks between them legal.
+       The abstract keeps them clear. The block must be placed on a 0.192 um
+       multiple of the chip's reserved-track origin.
+   * - Clock trunks on M6 and M7 only
+     - Every clock net above the last buffer level gets the layer range M6
+       to M7 before routing.
+   * - One site of padding on each side of a cell with six or more signal
+       pins
+     - The masters are found by a query of their pins and padded before every
+       legalization.
+
+A report on the routed database and the GDS shows that no block shape lies
+on a reserved track, every trunk wire is on M6 or M7, and every qualifying
+instance is padded.
