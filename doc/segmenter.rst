@@ -1,0 +1,447 @@
+Wainwright-SEG segmenter
+========================
+
+The segmenter is the back half of ``wseg``. It takes message handles from
+the intake, reads each message's work request (WQE) or read-request entry
+and its scatter/gather entries (SGEs), cuts the message into segments and
+sends one descriptor per segment to ``desc0`` or ``desc1``. It also returns
+the completion of every accepted message. You will find the result of a cut
+defined in the interface document, section Segmentation. This document shows
+how the units reach it, cycle by cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Instance
+   * - WQE store
+     - ``wseg_wqe_store``
+     - ``u_wqe_store``
+   * - Scatter-list store
+     - ``wseg_sgl_store``
+     - ``u_sgl_store``
+   * - Read-request queue
+     - ``wseg_rrq``
+     - ``u_rrq``
+   * - Dispatcher
+     - ``wseg_dispatch``
+     - ``u_dispatch``
+   * - Bank crossbar
+     - ``wseg_xbar``
+     - ``u_xbar``
+   * - Walker lane
+     - ``wseg_lane``
+     - ``g_lane[i].u_lane``
+   * - Arbiter
+     - ``wseg_arbiter``
+     - ``u_arbiter``
+
+The package ``wseg_pkg`` holds the types and field positions that these units use.
+
+Data flow
+---------
+
+The intake writes a work request's WQE and SGEs, or a read response's entry,
+before it offers the message's handle. The dispatcher keeps the handles in
+acceptance order for each descriptor port and hands each one to a lane. The
+lane reads the WQE or read-request entry and the first four SGEs, cuts one
+segment every eight cycles from a window of four entries, and refills the
+window as entries are used up. The arbiter takes the lanes' descriptors onto
+the two ports and sends a completion to the completion unit once a message's
+last descriptor has been transferred.
+
+Stores
+------
+
+WQE store
+~~~~~~~~~
+
+A WQE slot is 512 bits wide and spread over eight 256x64 macros
+(``g_bank[b].u_wqe_sram``) that share one address. Only banks 0 to 3 hold
+fields that a lane reads, so banks 4 to 7 are enabled for writes alone. The
+store reads for one lane a cycle, chosen round-robin, and an intake write
+takes the whole store for its cycle. The fields are registered after the read
+and offered to all lanes with a one-hot valid.
+
+.. list-table:: WQE fields read by a lane
+   :header-rows: 1
+
+   * - WQE bits
+     - Field
+     - Width kept
+   * - [1:0]
+     - opcode (0 send, 1 send with solicited event, 2 RDMA write)
+     - 2
+   * - [7:4]
+     - SGE count
+     - 4
+   * - [45:32]
+     - MULPDU
+     - 14
+   * - [95:64]
+     - ``wr_id``
+     - 32
+   * - [127:96]
+     - STag
+     - 32
+   * - [191:128]
+     - tagged offset
+     - 64
+   * - [223:192]
+     - MSN
+     - 32
+
+The free list is a 256-bit map with two free slots taken out ahead of it.
+``wqe_free_slot`` is the first of these two, and an allocation only moves the
+second one up, so the intake's allocation drives a few registers and not the
+map. The map refills the pair from its lowest set bit. Bit i of the map
+stands for slot {i[5:0], i[7:6]}, so slots taken one after another are four
+apart. A new work request's first four SGEs then lie in the four banks that
+the previous request's first window does not read, and the two do not meet
+on a bank when messages arrive back to back. A lane gives its slot back in
+the cycle that it builds the message's last descriptor, since it reads no
+WQE field or SGE after that.
+
+Scatter-list store
+~~~~~~~~~~~~~~~~~~
+
+Entry j of slot w is at row w of bank (j + w) mod 8 (``g_bank[b].u_sgl_sram``,
+256x128). Each bank's read data is registered in the store, 88 bits of it:
+the address and the 24-bit length. Bits [127:88] are written as received and
+never read.
+
+Read-request queue
+~~~~~~~~~~~~~~~~~~
+
+The 128 slots lie in two 64x256 macros (``g_bank[b].u_rrq_sram``), even
+slots in bank 0 at row slot/2 and odd slots in bank 1. The queue reads for
+one lane a cycle, round-robin, and a lane whose bank takes an intake write
+waits a cycle. The slot is free again in the cycle of its read. The free list
+works as in the WQE store, without the permutation.
+
+Dispatcher
+----------
+
+Each port has a queue of 32 handles: a head register in front of a ring of
+32 entries that holds at most 31. ``msg_ready`` is low while the queue of
+``msg_port`` is full. A handle carries the slot, the read flag and the QP
+(19 bits), and the port is known from its queue.
+
+A lane holds a QP while it cuts one of the QP's messages, holds one waiting
+behind it, or still holds its last descriptor. Every cycle the dispatcher
+looks for a lane for three candidates: the head of each port, and the handle
+offered on ``msg_*`` when its port's queue is empty. For each candidate it
+takes, in this order:
+
+#. the lane that holds the candidate's QP on the same port, if that lane has
+   fewer than two handles waiting (otherwise the candidate waits),
+#. an idle lane: one that cuts nothing and has nothing waiting, and whose
+   last descriptor, if it still holds one, is for the same port. An empty
+   lane is only taken while the port holds fewer than ``LANES`` - 1 lanes,
+#. a lane of the same port that cuts a message and has nothing waiting.
+
+One handle is handed out a cycle. A head goes first, and when both heads can
+go the ports take turns. The offered handle goes only when neither head can,
+and otherwise enters its queue as usual. A lane that can take a handle in
+that cycle loads it directly. Otherwise the handle waits in the lane's
+two-entry queue in the dispatcher.
+
+The dispatcher matches on QP and port together. Two messages of one QP whose
+context named different ports at their acceptance can therefore be cut at
+the same time by two lanes. Their descriptors leave on different ports, and
+order on each port is kept.
+
+A stalled port fills its own queue and its own lanes. The other port keeps
+at least one lane, because one port never holds more than ``LANES`` - 1.
+
+Walker lane
+-----------
+
+Window
+~~~~~~
+
+A lane holds four window registers of a 64-bit address and a 32-bit length.
+Window register r only ever holds entries from bank r or bank r + 4. Four
+consecutive entries of a slot lie in four consecutive banks, so their bank
+numbers differ modulo 4. The crossbar therefore needs a 2:1 mux per window
+register, and a refill goes into the register that the used entry leaves,
+without moving the others. ``base`` (3 bits) is the bank of the first entry
+of the window, and ``base`` mod 4 is its window register. A read response's
+single entry is taken into window register 0 with ``base`` 0.
+
+The lane keeps the number of entries not yet fully sent (``entries_left``,
+from the SGE count, or 1 for a read response with a nonzero length) and the
+bytes already sent from the first entry (``first_offset``). Entry k of the
+window is valid while k < ``entries_left``. The window is full when the
+registers of all valid entries have been filled.
+
+Loop
+~~~~
+
+The lane cuts one segment in a loop of eight phases. Phase 0 waits until the
+window is full and the message's fields have arrived.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Work
+   * - 0, load
+     - Put the entries in window order. Subtract ``first_offset`` from the
+       first length. Saturate every length at 16,383 (above the largest
+       payload, 9,202) and zero the invalid ones. Take the first address.
+   * - 1, sum
+     - Form the prefix sums S1 to S4 of the saturated lengths with two
+       levels of 16-bit adders. Add ``first_offset`` to the low half of the
+       first address.
+   * - 2, cut
+     - Compare each prefix sum with the payload limit P = MULPDU - H. Entry k
+       is used up if S(k+1) <= P and contributes if S(k) < P. Payload is S4
+       if S4 <= P, else P. A used-up entry gives its whole length, and the
+       first one not used up gives P - S(k). The last flag is S4 <= P with
+       ``entries_left`` <= 4. Request the entry four places on for every used-up
+       entry that has one. Carry into the upper half of the first address.
+       The lane stays in this phase while its descriptor register is full.
+   * - 3, build
+     - Load the descriptor register. Move ``base`` and ``entries_left`` on by the
+       entries used up, and add the low halves of ``first_offset`` and of the
+       sequence offset. On the last segment, give back the WQE slot and take
+       the next handle.
+   * - 4, carry
+     - Add the carries into the upper halves of ``first_offset`` and of the
+       sequence offset.
+   * - 5 to 7
+     - Spare. Refills land.
+
+The sequence offset is one 64-bit register that holds the tagged offset of
+the next segment of a tagged message, or {message offset, MSN} of a send,
+so the descriptor takes bits [159:96] from it as they are. The 64-bit sums
+are split into 32-bit halves over phases 1 and 2 (first address) and
+phases 3 and 4 (sequence offset), because a 64-bit add takes about a whole
+cycle.
+
+A refill requested in phase 2 is granted in phase 3 at the earliest and is
+in its window register three edges after the grant. A refill granted as late
+as phase 5 still arrives before phase 0, so a lane that loses a bank twice
+loses no cycle.
+
+The lane takes its next handle in phase 3 of the current message's last
+segment. The handle is registered at the end of phase 3 and the first reads
+go out in phase 4. A grant in phase 4 or 5 fills the window before phase 0,
+so a lane with a handle waiting starts the next message eight cycles after
+the last segment of the current one. A lane that takes a handle while idle
+starts its loop as soon as the window is full.
+
+Requests
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Read
+     - When
+     - Where
+   * - WQE
+     - the cycle after a work request's handle is taken
+     - WQE store, slot
+   * - First window
+     - with the WQE read, entries 0 to 3 whatever the SGE count
+     - banks slot to slot + 3, row slot
+   * - Refill
+     - end of phase 2
+     - bank ``base`` + 4 + k for used-up entry k, row slot
+   * - Read response
+     - the cycle after a read response's handle is taken
+     - read-request queue, slot
+
+The first window is read before the SGE count is known. Entries beyond the
+count are read and masked, which costs bank accesses but no time.
+
+Latency
+~~~~~~~
+
+The first descriptor of a message reaches its port in ten edges from the
+edge of the ``msg_valid`` and ``msg_ready`` handshake, when no other message
+competes for the banks, the WQE store or the port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge after the handshake
+     - Register loaded
+   * - 0
+     - the lane's handle (the handshake edge itself, for an idle lane)
+   * - 1
+     - WQE and scatter-list macros read (the reads go out in the cycle after 0)
+   * - 2
+     - store output registers
+   * - 3
+     - window registers and message fields
+   * - 4
+     - saturated lengths (phase 0)
+   * - 5
+     - prefix sums (phase 1)
+   * - 6
+     - cut (phase 2)
+   * - 7
+     - lane descriptor register (phase 3)
+   * - 8
+     - arbiter stage register
+   * - 9
+     - port output register, valid
+
+``desc0_valid`` or ``desc1_valid`` is first sampled high at edge 10. The
+intake offers the handle at most 4 edges after it accepts the message, so you
+can expect 14 edges in all, and 15 if the first window loses one cycle to an
+intake write.
+
+Descriptor register
+~~~~~~~~~~~~~~~~~~~
+
+The lane holds its descriptor without the bits that are always zero (487
+bits, ``segment_t``). The arbiter places it in the 512-bit word at the port.
+The tagged flag follows from the RDMAP opcode, and every length fits 14
+bits, because no ULPDU exceeds the largest MULPDU.
+
+.. list-table:: ``segment_t``
+   :header-rows: 1
+
+   * - Field
+     - Bits
+     - Descriptor bits
+   * - ``qp``
+     - 10
+     - [9:0]
+   * - ``opcode`` (RDMAP)
+     - 3
+     - [12:10]
+   * - ``last``
+     - 1
+     - [15]
+   * - ``gather_count``
+     - 3
+     - [18:16]
+   * - ``pad``
+     - 2
+     - [20:19]
+   * - ``mpa_length``
+     - 14
+     - [45:32]
+   * - ``payload``
+     - 14
+     - [61:48]
+   * - ``stag``
+     - 32
+     - [95:64]
+   * - ``offset``
+     - 64
+     - [159:96]
+   * - ``wr_id``
+     - 32
+     - [191:160]
+   * - ``gather_address`` k
+     - 4 x 64
+     - [192+80k+63:192+80k]
+   * - ``gather_length`` k
+     - 4 x 14
+     - [192+80k+77:192+80k+64]
+
+Bank crossbar
+-------------
+
+Each bank is granted to one requester a cycle. An intake write always wins
+its bank, and lanes take turns behind it with a round-robin pointer per
+bank. The lane is picked without the intake write, which arrives late in the
+cycle, and the write then only blocks the grant and selects the address. The
+grant is carried for two cycles to the bank's output register. Window
+register r of lane L is then loaded from bank r or bank r + 4, whichever was
+granted to L two cycles before.
+
+Arbiter
+-------
+
+Each port has a stage register, an output register that drives the port,
+and a skid register. The stage register takes one lane's descriptor a cycle,
+round-robin among the lanes whose descriptor is for the port, whenever the
+skid register is empty. The lanes therefore never see the port's ready in
+the same cycle. When the port stalls, the stage register moves into the skid
+register, and the output register refills from the skid register first. The
+output register keeps its value while no new descriptor is loaded, so the
+port's data holds the last transfer while valid is low.
+
+When a last descriptor is transferred, its completion (``wr_id``, QP and the
+opcode mapped back from the RDMAP opcode, status 0) enters a two-entry
+completion queue of the port. A last descriptor enters the output register
+only when its completion will find room there. The two ports' completions
+merge onto ``done_valid`` and ``done_data``, and the one offered stays offered
+until ``done_ready`` takes it.
+
+Clocks and reset
+----------------
+
+Every unit runs on ``core_clk``. Each lane and each port stage of the arbiter
+has its own clock gate (``wseg_clock_gate``, test enable ``scan_en``). A lane's
+gate is open while the lane cuts a message, holds a descriptor, has a handle
+waiting or offered, has not yet wrapped its loop to phase 0, or is in reset.
+A port stage's gate is open while it holds a descriptor or a completion, a
+lane offers it a descriptor, or it is in reset.
+
+The top registers ``core_rst_n`` at the pin (``core_rst_n_q``) and copies it
+into one more register for each unit and each lane. A unit's registers are
+therefore reset two edges after the edge that first samples ``core_rst_n``
+low, and run again two edges after the edge that first samples it high. Two more pin registers,
+one for the west ports and one for the east ports, gate ``wr_ready``,
+``rr_ready``, ``desc0_valid``, ``desc1_valid`` and ``cpl_valid``, which are low
+from the first edge after the one that samples the reset. The ring node takes
+``core_rst_n_q`` itself.
+
+Queue sizes
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Size
+   * - Port queue in the dispatcher
+     - 32 handles per port
+   * - Handles waiting in a lane
+     - 2, besides the message being cut and the last descriptor
+   * - WQE slots
+     - 256, two taken out ahead
+   * - Read-request slots
+     - 128, two taken out ahead
+   * - Descriptor register per lane
+     - 1
+   * - Arbiter per port
+     - stage, skid and output registers
+   * - Completions per port
+     - 2
+
+Stalls
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Where
+     - Waits while
+   * - ``msg_ready``
+     - the handle's port queue holds 32 handles
+   * - Head of a port queue
+     - its QP's lane has two handles waiting, or no lane qualifies
+   * - Lane, phase 0
+     - the window or the message's fields are missing
+   * - Lane, phase 2
+     - its descriptor register is full
+   * - Lane read
+     - an intake write or another lane takes the bank, the WQE store or the
+       read-request bank
+   * - Stage register
+     - the skid register is full
+   * - Output register
+     - the port is not ready, or a last descriptor finds the completion queue
+       full
+   * - Completion queue
+     - ``done_ready`` is low
