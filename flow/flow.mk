@@ -1,0 +1,81 @@
+# Layout stages up to global route
+
+PNR_DIR ?= build/pnr
+PNR_NETLIST ?= build/syn/wseg.synth.v
+PNR_SDC ?= constraints/wseg_func.sdc
+REPORTS_DIR = $(PNR_DIR)/reports
+export PNR_DIR PNR_NETLIST PNR_SDC REPORTS_DIR
+
+include tools/pnr.mk
+
+LOG_DIR = $(PNR_DIR)/logs
+SDC_FILES = $(wildcard $(PNR_SDC) constraints/wseg_common.tcl)
+SETUP = flow/setup.tcl flow/rules.tcl tools/pnr.mk
+
+FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+  $(wildcard flow/scan_swap.tcl) $(PNR_NETLIST) $(SDC_FILES)
+PLACE_INPUTS = $(SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_FILES) \
+  $(PNR_DIR)/wseg.floorplan.odb
+GROUTE_INPUTS = $(SETUP) flow/groute.tcl $(SDC_FILES) $(PNR_DIR)/wseg.place.odb
+
+.PHONY: all floorplan place groute picture check clean FORCE
+.DELETE_ON_ERROR:
+.PRECIOUS: $(PNR_DIR)/%.inputs
+
+all: groute picture check
+
+floorplan: $(PNR_DIR)/wseg.floorplan.odb
+place: $(PNR_DIR)/wseg.place.odb
+groute: $(PNR_DIR)/wseg.groute.odb
+picture: $(PNR_DIR)/wseg.place.png
+
+# Stamp a stage's inputs by content
+# The stamp is rewritten only when the hashes of the inputs, their names or the
+# settings change, so dates alone never redo a stage.
+$(PNR_DIR)/%.inputs: FORCE
+	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
+	@{ echo "netlist $(PNR_NETLIST) constraints $(PNR_SDC) threads $(PNR_THREADS)"; \
+	   sha256sum $(sort $(INPUTS_$*)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+INPUTS_groute = $(GROUTE_INPUTS)
+$(PNR_DIR)/place.inputs: $(PNR_DIR)/wseg.floorplan.odb
+$(PNR_DIR)/groute.inputs: $(PNR_DIR)/wseg.place.odb
+
+# Floorplan, pins, grid and taps
+$(PNR_DIR)/wseg.floorplan.odb: $(PNR_DIR)/floorplan.inputs
+	@echo "floorplan: $(PNR_NETLIST), log in $(LOG_DIR)/floorplan.log"
+	@$(call run_router,flow/floorplan.tcl,$(LOG_DIR)/floorplan.log)
+	@cat $(REPORTS_DIR)/floorplan.rpt
+
+# Global and detailed placement
+$(PNR_DIR)/wseg.place.odb: $(PNR_DIR)/place.inputs
+	@echo "place: log in $(LOG_DIR)/place.log"
+	@$(call run_router,flow/place.tcl,$(LOG_DIR)/place.log)
+	@head -3 $(REPORTS_DIR)/place.rpt
+
+$(PNR_DIR)/wseg.floorplan.def: $(PNR_DIR)/wseg.floorplan.odb
+$(PNR_DIR)/wseg.place.def: $(PNR_DIR)/wseg.place.odb
+
+# Global route for congestion
+$(PNR_DIR)/wseg.groute.odb: $(PNR_DIR)/groute.inputs
+	@echo "groute: log in $(LOG_DIR)/groute.log"
+	@$(call run_router,flow/groute.tcl,$(LOG_DIR)/groute.log)
+	@grep -E '$(ROUTER_CONGESTION)' $(LOG_DIR)/groute.log >> $(REPORTS_DIR)/groute.rpt || true
+	@grep -E '^Total|setup_|$(ROUTER_CONGESTION)' $(REPORTS_DIR)/groute.rpt
+
+# Picture of the placement
+$(PNR_DIR)/wseg.place.png: $(PNR_DIR)/wseg.place.def flow/picture.tcl
+	@echo "picture: $@"
+	@PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
+	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
+
+# Floorplan targets on the placed design
+check: $(PNR_DIR)/wseg.place.def
+	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/wseg.floorplan.def $<
+
+clean:
+	rm -rf $(PNR_DIR)

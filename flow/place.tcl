@@ -1,0 +1,47 @@
+# Placement stage
+
+set input_db $::env(PNR_DIR)/wseg.floorplan.odb
+source flow/setup.tcl
+source flow/rules.tcl
+
+# Spread the cells once to order the scan chains
+if {[file exists flow/scan_stitch.tcl]} {
+  global_placement -density $place_density
+  source flow/scan_stitch.tcl
+}
+
+# Place for timing at the slow corner
+pad_wide_cells
+set initial [expr {[file exists flow/scan_stitch.tcl] ? "-skip_initial_place" : ""}]
+global_placement -timing_driven -density $place_density {*}$initial
+
+# Repair slew, load and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize and connect the new cells' supply pins
+pad_wide_cells
+detailed_placement
+check_placement
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report timing and utilization
+estimate_parasitics -placement
+set report $pnr_dir/reports/place.rpt
+tee -variable worst_text {report_worst_slack -max -digits 1}
+tee -variable total_text {report_tns -max -digits 1}
+set worst [lindex $worst_text end]
+set total [lindex $total_text end]
+set channel [open $report w]
+puts $channel "setup_wns_ps $worst"
+puts $channel "setup_tns_ps $total"
+close $channel
+puts "Worst setup slack $worst ps, total negative slack $total ps"
+tee -file $report -append {report_design_area}
+tee -file $report -append {report_checks -path_delay max -group_path_count 1 -format end}
+tee -file $report -append {report_checks -path_delay max -sort_by_slack -fields {slew cap fanout}}
+
+write_db $pnr_dir/wseg.place.odb
+write_def $pnr_dir/wseg.place.def
