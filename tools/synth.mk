@@ -1,0 +1,24 @@
+# Synthesis
+
+SYN_DIR ?= build/syn
+LANES ?= 8
+SYN_THREADS ?= 4
+DESIGN_JSON ?= design.json
+
+RTL_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
+
+ASAP7_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SYN_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SEQ,$(wildcard $(ASAP7_LIB)/asap7sc7p5t_$(group)_$(flavour)_SS_nldm_*.lib*))) \
+  $(foreach macro,fakeram_256x128 fakeram_256x64 fakeram7_64x256,$(ASAP7_LIB)/$(macro).lib)
+
+.PHONY: synth
+synth: $(SYN_DIR)/wseg.synth.v
+
+$(SYN_DIR)/wseg.synth.v: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/wseg_func.sdc constraints/wseg_common.tcl
+	mkdir -p $(SYN_DIR)
+	@echo "synth: LANES=$(LANES), $(SYN_THREADS) threads, log in $(SYN_DIR)/synth.log"
+	SYN_DIR=$(SYN_DIR) WSEG_LANES=$(LANES) SYN_THREADS=$(SYN_THREADS) gatesyn tools/synth.tcl $(RTL_FILES) \
+	  > $(SYN_DIR)/synth.log 2>&1 || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR)|FLOW-04[0-6]|^wseg:' $(SYN_DIR)/synth.log
+
+include tools/eqcheck/eqcheck.mk
