@@ -13,7 +13,9 @@ module wseg_wqe_store
   input  logic                  wqe_alloc,
   input  logic                  wqe_write,
   input  logic [7:0]            wqe_write_slot,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [511:0]          wqe_write_data,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // Lane reads
   input  logic [LANES-1:0]      read_req,
@@ -36,10 +38,15 @@ module wseg_wqe_store
   logic [7:0]       bank_addr;
   logic             read_ce;
 
-  // Lanes read only the fields they use, so reserved bits and banks 4 to 7
-  // go unread.
+  // Lanes read only the 180 bits of wqe_info_t, so the top 41 bits of every
+  // bank go unread.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [7:0][63:0] bank_rdata;
+  /* verilator lint_on UNUSEDSIGNAL */
+  wqe_info_t        write_info;
+  logic [183:0]     write_spread;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [183:0]     read_spread;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // Pick one lane a cycle, round-robin. An intake write takes the store
@@ -78,17 +85,30 @@ module wseg_wqe_store
   assign bank_addr = wqe_write ? wqe_write_slot : pick_slot;
   assign read_ce = wqe_write | (|pick);
 
-  // Only banks 0 to 3 hold fields that a lane reads, so banks 4 to 7 are
-  // enabled for writes alone.
+  // Pick the fields that a lane keeps out of the WQE word
+  assign write_info.opcode = wqe_write_data[1:0];
+  assign write_info.sge_count = wqe_write_data[7:4];
+  assign write_info.mulpdu = wqe_write_data[45:32];
+  assign write_info.wr_id = wqe_write_data[95:64];
+  assign write_info.stag = wqe_write_data[127:96];
+  assign write_info.tagged_offset = wqe_write_data[191:128];
+  assign write_info.msn = wqe_write_data[223:192];
+  assign write_spread = {4'd0, write_info};
+
+  // Spread the kept fields over all eight banks, 23 bits each, so that every
+  // macro of both WQE stacks holds live bits and the read wires split
+  // between the north and south macro rows.
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     wseg_sram_256x64 u_wqe_sram (
       .clk   (clk),
-      .ce    (bank < 4 ? read_ce : wqe_write),
+      .ce    (read_ce),
       .we    (wqe_write),
       .addr  (bank_addr),
-      .wdata (wqe_write_data[64*bank +: 64]),
+      .wdata ({41'd0, write_spread[23*bank +: 23]}),
       .rdata (bank_rdata[bank])
     );
+
+    assign read_spread[23*bank +: 23] = bank_rdata[bank][22:0];
   end
 
   // Register the read fields and tag them with the lane
@@ -104,13 +124,7 @@ module wseg_wqe_store
 
   always_ff @(posedge clk) begin
     if (|lane_d1_q) begin
-      read_info.opcode <= bank_rdata[0][1:0];
-      read_info.sge_count <= bank_rdata[0][7:4];
-      read_info.mulpdu <= bank_rdata[0][45:32];
-      read_info.wr_id <= bank_rdata[1][31:0];
-      read_info.stag <= bank_rdata[1][63:32];
-      read_info.tagged_offset <= bank_rdata[2];
-      read_info.msn <= bank_rdata[3][31:0];
+      read_info <= read_spread[179:0];
     end
   end
 
