@@ -1,0 +1,2323 @@
+// Wainwright-SEG testbench
+`timescale 1ns/1ps
+
+module wseg_tb;
+  import wseg_tb_pkg::*;
+
+  localparam longint RING_HALF_PS = 2000;
+  localparam bit [31:0] ID_VALUE = 32'h5753_4547;
+
+  typedef struct packed {
+    longint    edge_number;
+    bit [31:0] data;
+    bit        frame_end;
+  } ring_beat_t;
+
+  // ports
+  logic         core_clk;
+  logic         core_rst_n;
+  logic         wr_valid;
+  logic         wr_last;
+  logic [511:0] wr_data;
+  logic         wr_ready;
+  logic         rr_valid;
+  logic [255:0] rr_data;
+  logic         rr_ready;
+  logic         desc0_valid;
+  logic [511:0] desc0_data;
+  logic         desc0_ready;
+  logic         desc1_valid;
+  logic [511:0] desc1_data;
+  logic         desc1_ready;
+  logic         cpl_valid;
+  logic [63:0]  cpl_data;
+  logic         cpl_ready;
+  logic         ring_clk;
+  logic         ring_rst_n;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  logic         scan_en;
+  logic [16:0]  scan_in;
+  logic [16:0]  scan_out;
+
+  wseg dut (
+    .core_clk       (core_clk),
+    .core_rst_n     (core_rst_n),
+    .wr_valid       (wr_valid),
+    .wr_last        (wr_last),
+    .wr_data        (wr_data),
+    .wr_ready       (wr_ready),
+    .rr_valid       (rr_valid),
+    .rr_data        (rr_data),
+    .rr_ready       (rr_ready),
+    .desc0_valid    (desc0_valid),
+    .desc0_data     (desc0_data),
+    .desc0_ready    (desc0_ready),
+    .desc1_valid    (desc1_valid),
+    .desc1_data     (desc1_data),
+    .desc1_ready    (desc1_ready),
+    .cpl_valid      (cpl_valid),
+    .cpl_data       (cpl_data),
+    .cpl_ready      (cpl_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // run settings
+  string        test_name = "workload";
+  string        case_path = "";
+  int           seed = 1;
+  real          period_ns = 0.851;
+  longint       core_high_ps = 425;
+  longint       core_low_ps = 426;
+  bit           case_mode = 0;
+  longint       cycle_limit = 150000;
+  random_source stimulus;
+  scoreboard    board;
+
+  // run state
+  longint       cycle = 0;
+  longint       ring_cycle = 0;
+  int           error_count = 0;
+  int           lanes = 0;
+  bit           finished = 0;
+
+  function automatic longint now_ps();
+    return longint'($realtime * 1000.0 + 0.5);
+  endfunction
+
+  function automatic void report_error(string text);
+    if (finished) return;
+    error_count++;
+    if (error_count <= 25) $display("ERROR cycle %0d ring cycle %0d: %s", cycle, ring_cycle, text);
+    if (error_count >= 25) begin
+      $display("too many errors, stopping");
+      end_run();
+    end
+  endfunction
+
+  function automatic void end_run();
+    if (finished) return;
+    finished = 1;
+    if (error_count == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL (%0d errors)", error_count);
+    $finish;
+  endfunction
+
+  task automatic phase(string text);
+    $display("[%0d] %s: %s", cycle, test_name, text);
+  endtask
+
+  // clocks
+  initial begin
+    longint period_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0 + 0.5);
+    core_high_ps = period_ps / 2;
+    core_low_ps = period_ps - core_high_ps;
+    core_clk = 0;
+    forever begin
+      #(real'(core_low_ps) / 1000.0);
+      core_clk = 1;
+      #(real'(core_high_ps) / 1000.0);
+      core_clk = 0;
+    end
+  end
+
+  // Offset the ring clock so that its edges rarely meet core edges.
+  initial begin
+    ring_clk = 0;
+    #1.3;
+    forever begin
+      #2.0;
+      ring_clk = 1;
+      #2.0;
+      ring_clk = 0;
+    end
+  end
+
+  // core-side drivers
+
+  wr_beat_t  wr_queue [$];
+  rr_beat_t  rr_queue [$];
+  bit        wr_presenting = 0;
+  bit        rr_presenting = 0;
+  bit [7:0]  wr_mark = 0;
+  bit [7:0]  rr_mark = 0;
+  bit        wr_transferred = 0;
+  bit        rr_transferred = 0;
+  int        wr_gap_percent = 0;
+  int        rr_gap_percent = 0;
+
+  // ready patterns of desc0, desc1 and cpl: 0 always, 1 random, 2 held low, 3 bursts
+  int        ready_mode [3] = '{0, 0, 0};
+  int        ready_percent [3] = '{100, 100, 100};
+  int        ready_burst [3] = '{0, 0, 0};
+  bit        ready_level [3] = '{1, 1, 1};
+
+  // core reset requests
+  int        core_reset_left = 0;
+  int        core_reset_length = 16;
+  int        reset_trigger = 0;
+  bit [7:0]  reset_trigger_mark = 0;
+  bit        reset_fired = 0;
+  bit        core_reset_event = 0;
+
+  localparam int TRIGGER_WR_BEAT = 1;
+  localparam int TRIGGER_RR = 2;
+  localparam int TRIGGER_DESC0 = 3;
+  localparam int TRIGGER_DESC1 = 4;
+  localparam int TRIGGER_CPL = 5;
+  localparam int TRIGGER_DESC0_HELD = 6;
+  localparam int TRIGGER_DESC0_LAST = 7;
+  localparam int TRIGGER_DESC1_FIRST = 8;
+
+  function automatic bit next_ready(int port);
+    case (ready_mode[port])
+      0: return 1;
+      1: return stimulus.chance(ready_percent[port]);
+      2: return 0;
+      default: begin
+        if (ready_burst[port] <= 0) begin
+          ready_level[port] = !ready_level[port];
+          ready_burst[port] = stimulus.range(1, ready_percent[port]);
+        end
+        ready_burst[port]--;
+        return ready_level[port];
+      end
+    endcase
+  endfunction
+
+  function automatic bit trigger_met();
+    case (reset_trigger)
+      TRIGGER_WR_BEAT: return wr_valid && wr_ready && wr_mark == reset_trigger_mark;
+      TRIGGER_RR: return rr_valid && rr_ready && rr_mark == reset_trigger_mark;
+      TRIGGER_DESC0: return desc0_valid && desc0_ready;
+      TRIGGER_DESC1: return desc1_valid && desc1_ready;
+      TRIGGER_CPL: return cpl_valid && cpl_ready;
+      TRIGGER_DESC0_HELD: return desc0_valid && !desc0_ready;
+      TRIGGER_DESC0_LAST: return desc0_valid && desc0_ready && desc0_data[15];
+      TRIGGER_DESC1_FIRST: return desc1_valid && desc1_ready && !desc1_data[14] && desc1_data[159:128] == 0;
+      default: return 0;
+    endcase
+  endfunction
+
+  // Drive every core input half a cycle before the edge. Where a valid
+  // changes, it changes alone for a picosecond, so that a ready that follows
+  // its own valid combinationally shows.
+  initial begin : core_driver
+    bit       ready_before;
+    bit       valid_next;
+    bit [63:0] junk;
+    wr_valid = 0;
+    wr_last = 0;
+    wr_data = '0;
+    rr_valid = 0;
+    rr_data = '0;
+    desc0_ready = 0;
+    desc1_ready = 0;
+    cpl_ready = 0;
+    scan_en = 0;
+    scan_in = '0;
+    core_rst_n = 0;
+    forever begin
+      @(negedge core_clk);
+      if (stimulus == null) continue;
+
+      // drop the queues at a core reset
+      if (core_reset_event) begin
+        core_reset_event = 0;
+        wr_queue.delete();
+        rr_queue.delete();
+        wr_presenting = 0;
+        rr_presenting = 0;
+      end
+
+      // drive the work-request port
+      if (wr_transferred) begin
+        wr_presenting = 0;
+        wr_transferred = 0;
+      end
+      valid_next = wr_presenting;
+      if (!wr_presenting && wr_queue.size() > 0 && !stimulus.chance(wr_gap_percent)) begin
+        wr_data = wr_queue[0].data;
+        wr_last = wr_queue[0].last;
+        wr_mark = wr_queue[0].mark;
+        void'(wr_queue.pop_front());
+        wr_presenting = 1;
+        valid_next = 1;
+      end else if (!wr_presenting) begin
+        junk = stimulus.next();
+        wr_data = {8{junk}};
+        wr_last = junk[0];
+        wr_mark = 0;
+      end
+      if (valid_next != wr_valid) begin
+        #0.001;
+        ready_before = wr_ready;
+        wr_valid = valid_next;
+        #0.001;
+        if (wr_ready !== ready_before) report_error("wr_ready follows wr_valid combinationally");
+      end
+
+      // drive the read-response port
+      if (rr_transferred) begin
+        rr_presenting = 0;
+        rr_transferred = 0;
+      end
+      valid_next = rr_presenting;
+      if (!rr_presenting && rr_queue.size() > 0 && !stimulus.chance(rr_gap_percent)) begin
+        rr_data = rr_queue[0].data;
+        rr_mark = rr_queue[0].mark;
+        void'(rr_queue.pop_front());
+        rr_presenting = 1;
+        valid_next = 1;
+      end else if (!rr_presenting) begin
+        junk = stimulus.next();
+        rr_data = {4{junk}};
+        rr_mark = 0;
+      end
+      if (valid_next != rr_valid) begin
+        #0.001;
+        ready_before = rr_ready;
+        rr_valid = valid_next;
+        #0.001;
+        if (rr_ready !== ready_before) report_error("rr_ready follows rr_valid combinationally");
+      end
+
+      // drive output readies and scan
+      desc0_ready = next_ready(0);
+      desc1_ready = next_ready(1);
+      cpl_ready = next_ready(2);
+      scan_in = 17'(stimulus.next());
+      #0.001;
+
+      // assert the core reset
+      if (reset_trigger != 0 && trigger_met()) begin
+        reset_trigger = 0;
+        reset_fired = 1;
+        core_reset_left = core_reset_length;
+      end
+      if (core_reset_left > 0) begin
+        core_rst_n = 0;
+        core_reset_left--;
+      end else begin
+        core_rst_n = 1;
+      end
+    end
+  end
+
+  // core-side monitor
+
+  // reset tracking
+  bit        core_rst_previous = 1;
+  bit        core_judged = 0;
+  bit        core_hold = 0;
+  bit        core_released = 0;
+  longint    release_cycle = 0;
+  bit        wr_risen = 0;
+  bit        rr_risen = 0;
+  longint    last_e0_ps = -1000000000;
+  longint    last_e0_cycle = -1;
+  longint    wr_rise_cycle = -1;
+  longint    rr_rise_cycle = -1;
+  longint    first_wr_after_reset = -1;
+  longint    first_rr_after_reset = -1;
+  longint    not_ready_start [$];
+  longint    not_ready_end [$];
+
+  // output ports: desc0, desc1, cpl
+  bit        out_valid_previous [3] = '{0, 0, 0};
+  bit        out_ready_previous [3] = '{0, 0, 0};
+  bit [511:0] out_data_previous [3];
+  bit        out_transferred_once [3] = '{0, 0, 0};
+  bit [511:0] out_last_transfer [3];
+  bit        hold_reported [3] = '{0, 0, 0};
+  longint    valid_since [3] = '{0, 0, 0};
+
+  // intake parser
+  int        intake_state = 0;
+  bit [511:0] intake_header;
+  bit [511:0] intake_scatter [2];
+  int        intake_expected = 0;
+  int        intake_seen = 0;
+  int        intake_drop_status = 0;
+
+  // statistics
+  int        serial_next = 1;
+  longint    accept_cycle [int];
+  int        outstanding = 0;
+  int        outstanding_qp [1024];
+  longint    descriptors_total = 0;
+  longint    descriptors_port [2] = '{0, 0};
+  longint    completions_total = 0;
+  longint    accepted_total = 0;
+  longint    last_output_cycle = 0;
+  int        latency_worst = -1;
+  int        latency_count = 0;
+  bit        latency_on = 0;
+  int        same_edge_pairs = 0;
+  int        watched_serial = -1;
+  longint    watched_first = -1;
+  longint    watched_last = -1;
+  longint    watched_first_total = 0;
+  longint    watched_last_total = 0;
+  int        watched_segments = 0;
+  longint    wr_ready_low_run = 0;
+  longint    wr_ready_low_worst = 0;
+
+  function automatic message_t blank_message();
+    message_t m;
+    m = '0;
+    m.serial = 32'(serial_next);
+    serial_next++;
+    return m;
+  endfunction
+
+  // Turn the collected beats of a work request into a message.
+  function automatic message_t intake_message(int status, output int static_status);
+    message_t m;
+    int count;
+    bit [127:0] entry;
+    m = blank_message();
+    m.opcode = intake_header[3:0];
+    m.sge_count = intake_header[7:4];
+    m.qp = intake_header[17:8];
+    m.wr_id = intake_header[63:32];
+    m.stag = intake_header[95:64];
+    m.tagged_offset = intake_header[159:96];
+    static_status = status;
+    if (status != 0) return m;
+    count = int'(m.sge_count);
+    for (int k = 0; k < count; k++) begin
+      entry = intake_scatter[k / 4][128 * (k % 4) +: 128];
+      m.address[k] = entry[63:0];
+      m.length[k] = {8'h0, entry[87:64]};
+    end
+    if (m.opcode > 2) static_status = 3;
+    else
+      for (int k = 0; k < count; k++)
+        if (m.length[k] == 0) static_status = 4;
+    return m;
+  endfunction
+
+  function automatic void intake_beat(bit [511:0] data, bit last, ref message_t messages [$], ref int statuses [$]);
+    int count;
+    int status;
+    message_t m;
+    case (intake_state)
+      0: begin
+        intake_header = data;
+        count = int'(data[7:4]);
+        if (count > 8) begin
+          if (last) begin
+            m = intake_message(1, status);
+            messages.push_back(m);
+            statuses.push_back(status);
+          end else begin
+            intake_state = 2;
+            intake_drop_status = 1;
+          end
+        end else begin
+          intake_expected = 1 + (count + 3) / 4;
+          if (intake_expected == 1) begin
+            if (last) begin
+              m = intake_message(0, status);
+              messages.push_back(m);
+              statuses.push_back(status);
+            end else begin
+              intake_state = 2;
+              intake_drop_status = 2;
+            end
+          end else if (last) begin
+            m = intake_message(2, status);
+            messages.push_back(m);
+            statuses.push_back(status);
+          end else begin
+            intake_state = 1;
+            intake_seen = 1;
+          end
+        end
+      end
+      1: begin
+        intake_scatter[intake_seen - 1] = data;
+        intake_seen++;
+        if (intake_seen == intake_expected) begin
+          if (last) begin
+            m = intake_message(0, status);
+            messages.push_back(m);
+            statuses.push_back(status);
+            intake_state = 0;
+          end else begin
+            intake_state = 2;
+            intake_drop_status = 2;
+          end
+        end else if (last) begin
+          m = intake_message(2, status);
+          messages.push_back(m);
+          statuses.push_back(status);
+          intake_state = 0;
+        end
+      end
+      default: begin
+        if (last) begin
+          m = intake_message(intake_drop_status, status);
+          messages.push_back(m);
+          statuses.push_back(status);
+          intake_state = 0;
+        end
+      end
+    endcase
+  endfunction
+
+  function automatic message_t read_response_message(bit [255:0] data);
+    message_t m;
+    m = blank_message();
+    m.read_response = 1;
+    m.opcode = 4'd4;
+    m.qp = data[9:0];
+    m.wr_id = data[63:32];
+    m.stag = data[95:64];
+    m.tagged_offset = data[159:96];
+    m.address[0] = data[223:160];
+    m.length[0] = data[255:224];
+    m.sge_count = (data[255:224] != 0) ? 4'd1 : 4'd0;
+    return m;
+  endfunction
+
+  function automatic void output_descriptor(int port, bit [511:0] data);
+    int serial;
+    bit first;
+    int latency;
+    if (case_mode) $display("DESC %0d %h", port, data);
+    descriptors_total++;
+    descriptors_port[port]++;
+    last_output_cycle = cycle;
+    serial = board.take_descriptor(port, data, cycle, first);
+    if (serial < 0) begin
+      report_error($sformatf("desc%0d: unexpected descriptor %s%s", port, describe_descriptor(data), board.complaint));
+      return;
+    end
+    if (serial == watched_serial) begin
+      if (watched_first < 0) begin
+        watched_first = cycle;
+        watched_first_total = descriptors_total;
+      end
+      watched_last = cycle;
+      watched_last_total = descriptors_total;
+      watched_segments++;
+    end
+    if (first && accept_cycle.exists(serial)) begin
+      latency = int'(valid_since[port] - 1 - accept_cycle[serial]);
+      accept_cycle.delete(serial);
+      if (latency_on) begin
+        latency_count++;
+        if (latency > latency_worst) latency_worst = latency;
+        if (latency > 16)
+          report_error($sformatf("desc%0d: first descriptor of qp %0d valid %0d cycles after acceptance, above 16", port, data[9:0], latency));
+      end
+    end
+  endfunction
+
+  function automatic void output_completion(bit [63:0] data);
+    int qp;
+    if (case_mode) $display("CPL %h", data);
+    completions_total++;
+    last_output_cycle = cycle;
+    qp = data[41:32];
+    if (!board.take_completion(data, cycle)) begin
+      report_error($sformatf("cpl: unexpected completion %s%s", describe_completion(data), board.complaint));
+      return;
+    end
+    outstanding--;
+    outstanding_qp[qp]--;
+  endfunction
+
+  function automatic void check_output_port(int index, string name, bit valid, bit ready, bit [511:0] data, bit rst_previous);
+    if (out_valid_previous[index] && !out_ready_previous[index] && rst_previous) begin
+      if (!valid) report_error($sformatf("%s_valid dropped before its transfer", name));
+      else if (data != out_data_previous[index]) report_error($sformatf("%s_data changed while waiting for ready", name));
+    end
+    if (!valid && out_transferred_once[index] && data != out_last_transfer[index] && !hold_reported[index]) begin
+      report_error($sformatf("%s_data changed from its last transfer %h to %h while valid is low%s", name,
+                             out_last_transfer[index], data, cycle - last_e0_cycle < 400 ? $sformatf(", %0d cycles after a core reset", cycle - last_e0_cycle) : ""));
+      hold_reported[index] = 1;
+    end
+    if (valid && !(out_valid_previous[index] && !out_ready_previous[index])) valid_since[index] = cycle;
+  endfunction
+
+  always @(posedge core_clk) begin : core_monitor
+    bit       rst;
+    bit       e0;
+    longint   now;
+    message_t messages [$];
+    int       statuses [$];
+    bit       valid [3];
+    bit       ready [3];
+    bit [511:0] data [3];
+    if (!finished && board != null) begin
+      messages.delete();
+      statuses.delete();
+      now = now_ps();
+      cycle++;
+      rst = core_rst_n;
+      e0 = !rst && core_rst_previous;
+      valid = '{desc0_valid, desc1_valid, cpl_valid};
+      ready = '{desc0_ready, desc1_ready, cpl_ready};
+      data = '{desc0_data, desc1_data, {448'h0, cpl_data}};
+
+      // check the reset window
+      if (rst && !core_rst_previous) begin
+        core_released = 1;
+        release_cycle = cycle;
+        if (!core_judged) core_judged = 1;
+      end
+      if (core_judged && core_hold) begin
+        if (desc0_valid || desc1_valid || cpl_valid)
+          report_error("a descriptor or completion valid is high between a core reset and the end of the context clear");
+        if (wr_ready && !wr_risen) begin
+          if (!core_released || cycle - release_cycle - 1 < 256 || cycle - release_cycle - 1 > 260)
+            report_error($sformatf("wr_ready rose %0d cycles after the reset release, outside 256 to 260", cycle - release_cycle - 1));
+          wr_risen = 1;
+          wr_rise_cycle = cycle;
+        end
+        if (rr_ready && !rr_risen) begin
+          if (!core_released || cycle - release_cycle - 1 < 256 || cycle - release_cycle - 1 > 260)
+            report_error($sformatf("rr_ready rose %0d cycles after the reset release, outside 256 to 260", cycle - release_cycle - 1));
+          rr_risen = 1;
+          rr_rise_cycle = cycle;
+        end
+        if (core_released && cycle - release_cycle - 1 > 260 && !(wr_risen && rr_risen)) begin
+          report_error("wr_ready or rr_ready still low 260 cycles after the reset release");
+          wr_risen = 1;
+          rr_risen = 1;
+        end
+        if (wr_risen && rr_risen) begin
+          core_hold = 0;
+          not_ready_end[not_ready_end.size() - 1] = now;
+        end
+      end
+
+      // check output handshakes
+      if (core_judged) begin
+        check_output_port(0, "desc0", desc0_valid, desc0_ready, desc0_data, core_rst_previous);
+        check_output_port(1, "desc1", desc1_valid, desc1_ready, desc1_data, core_rst_previous);
+        check_output_port(2, "cpl", cpl_valid, cpl_ready, {448'h0, cpl_data}, core_rst_previous);
+        if (!wr_ready && wr_valid && rst) begin
+          wr_ready_low_run++;
+          if (wr_ready_low_run > wr_ready_low_worst) wr_ready_low_worst = wr_ready_low_run;
+        end else begin
+          wr_ready_low_run = 0;
+        end
+      end
+
+      // take descriptors and completions, which count at E0 too
+      if (core_judged && !(core_hold && !e0)) begin
+        if (desc0_valid && desc0_ready) output_descriptor(0, desc0_data);
+        if (desc1_valid && desc1_ready) output_descriptor(1, desc1_data);
+        if (cpl_valid && cpl_ready) output_completion(cpl_data);
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (valid[k] && ready[k] && core_judged) begin
+          hold_reported[k] = 0;
+          out_transferred_once[k] = 1;
+          out_last_transfer[k] = data[k];
+        end
+        out_valid_previous[k] = valid[k];
+        out_ready_previous[k] = ready[k];
+        out_data_previous[k] = data[k];
+      end
+
+      // take work requests and read responses
+      if (wr_valid && wr_ready) wr_transferred = 1;
+      if (rr_valid && rr_ready) rr_transferred = 1;
+      if (rst && core_judged) begin
+        if (wr_valid && wr_ready && (!core_hold || wr_risen)) begin
+          if (first_wr_after_reset < 0) first_wr_after_reset = cycle;
+          intake_beat(wr_data, wr_last, messages, statuses);
+        end
+        if (rr_valid && rr_ready && (!core_hold || rr_risen)) begin
+          if (first_rr_after_reset < 0) first_rr_after_reset = cycle;
+          messages.push_back(read_response_message(rr_data));
+          statuses.push_back(0);
+        end
+        if (messages.size() == 2 && messages[0].qp == messages[1].qp) same_edge_pairs++;
+        foreach (messages[i]) begin
+          accept_cycle[int'(messages[i].serial)] = cycle;
+          outstanding++;
+          outstanding_qp[messages[i].qp]++;
+          accepted_total++;
+        end
+        if (messages.size() > 0) board.accept(messages, statuses, now);
+      end
+
+      // drop everything at E0
+      if (e0) begin
+        if (core_judged) begin
+          board.flush();
+          accept_cycle.delete();
+          outstanding = 0;
+          foreach (outstanding_qp[q]) outstanding_qp[q] = 0;
+        end
+        intake_state = 0;
+        core_hold = 1;
+        core_released = 0;
+        wr_risen = 0;
+        rr_risen = 0;
+        last_e0_ps = now;
+        last_e0_cycle = cycle;
+        first_wr_after_reset = -1;
+        first_rr_after_reset = -1;
+        core_reset_event = 1;
+        if (not_ready_end.size() == 0 || not_ready_end[not_ready_end.size() - 1] >= 0) begin
+          not_ready_start.push_back(now);
+          not_ready_end.push_back(-1);
+        end
+      end
+      core_rst_previous = rst;
+
+      if (cycle > cycle_limit) begin
+        report_error($sformatf("watchdog: run passed %0d cycles", cycle_limit));
+        end_run();
+      end
+    end
+  end
+
+  // register ring
+
+  ring_beat_t forward_queue [$];
+  bit        ring_rst_previous = 1;
+  bit        ring_judged = 0;
+  bit        ring_seen_low = 0;
+  longint    ring_release_cycle = -10;
+  bit        in_command = 0;
+  int        in_fate = 0;
+  bit        node_busy = 0;
+  int        response_state = 0;
+  bit [31:0] response_command;
+  longint    response_ps = 0;
+  bit        ring_done = 0;
+  bit        ring_lost = 0;
+  bit [31:0] ring_response_command;
+  bit [31:0] ring_response_data;
+  longint    ring_response_ps = 0;
+  int        forwards_done = 0;
+  int        first_edge_frames = 0;
+  int        drops_seen = 0;
+  bit        ring_master_busy = 0;
+  bit        ring_print = 0;
+  longint    forward_done_ps = -1;
+  int        ring_reset_offset = -1;
+  longint    ring_reset_sampled_ps = -1;
+  bit        ring_reset_active = 0;
+
+  // Ring reset a number of edges after a frame's first beat (0: on that beat).
+  task automatic scheduled_ring_reset(int offset);
+    ring_reset_active = 1;
+    repeat (offset) @(negedge ring_clk);
+    ring_reset_sampled_ps = now_ps() + RING_HALF_PS;
+    ring_rst_n = 0;
+    repeat (4) @(negedge ring_clk);
+    ring_rst_n = 1;
+    ring_reset_active = 0;
+  endtask
+
+  always @(posedge ring_clk) begin : ring_monitor
+    bit     rst;
+    longint now;
+    if (!finished && board != null) begin
+      now = now_ps();
+      ring_cycle++;
+      rst = ring_rst_n;
+
+      // check ring_out
+      if (ring_judged) begin
+        if (!ring_out_valid && ring_out_data != 0)
+          report_error($sformatf("ring_out_data %h while ring_out_valid is low", ring_out_data));
+        if (!ring_rst_previous && ring_out_valid)
+          report_error("ring_out_valid high while the ring is in reset");
+        if (forward_queue.size() > 0 && forward_queue[0].edge_number < ring_cycle) begin
+          report_error("bench: forwarded beat missed");
+          forward_queue.delete();
+        end
+        if (forward_queue.size() > 0 && forward_queue[0].edge_number == ring_cycle) begin
+          if (!ring_out_valid || ring_out_data != forward_queue[0].data)
+            report_error($sformatf("ring_out: expected the forwarded beat %h two cycles after it entered, got valid %0d data %h",
+                                   forward_queue[0].data, ring_out_valid, ring_out_data));
+          if (ring_out_valid && case_mode && !forward_queue[0].frame_end) $write("RING %h ", ring_out_data);
+          if (ring_out_valid && case_mode && forward_queue[0].frame_end) $display("%h", ring_out_data);
+          if (forward_queue[0].frame_end) begin
+            forwards_done++;
+            forward_done_ps = now;
+          end
+          void'(forward_queue.pop_front());
+          if (response_state == 1) begin
+            report_error("ring_out: response frame broken by a forwarded frame");
+            response_state = 0;
+          end
+        end else if (ring_out_valid) begin
+          if (response_state == 0) begin
+            if (!node_busy) report_error($sformatf("ring_out: frame %h with no request waiting for it", ring_out_data));
+            response_command = ring_out_data;
+            response_ps = now;
+            response_state = 1;
+            if (ring_out_data[29:28] == 0) board.note_answer(now);
+          end else begin
+            if (node_busy) begin
+              ring_response_command = response_command;
+              ring_response_data = ring_out_data;
+              ring_response_ps = response_ps;
+              ring_done = 1;
+              node_busy = 0;
+              if (ring_print) $display("RING %h %h", response_command, ring_out_data);
+            end
+            response_state = 0;
+          end
+        end else if (response_state == 1) begin
+          if (ring_rst_previous) report_error("ring_out: response frame without its data beat");
+          response_state = 0;
+        end
+      end
+
+      // follow ring_in as the node takes it
+      if (!rst) begin
+        if (ring_seen_low) ring_judged = 1;
+        ring_seen_low = 1;
+        in_command = 0;
+        forward_queue.delete();
+        response_state = 0;
+        node_busy = 0;
+        ring_lost = 1;
+      end else begin
+        if (!ring_rst_previous) ring_release_cycle = ring_cycle;
+        if (ring_in_valid && ring_cycle == ring_release_cycle && ring_judged)
+          report_error("bench: ring beat sent on the release edge");
+        if (ring_in_valid && !in_command && ring_cycle == ring_release_cycle + 1) first_edge_frames++;
+        if (ring_in_valid && !in_command) begin
+          in_command = 1;
+          if (ring_in_data[31]) begin
+            in_fate = 1;
+            forward_queue.push_back(ring_beat_t'{edge_number: ring_cycle + 2, data: ring_in_data, frame_end: 1'b0});
+          end else if (ring_in_data[27:22] != 0) begin
+            in_fate = 1;
+            forward_queue.push_back(ring_beat_t'{edge_number: ring_cycle + 2,
+                                                 data: {ring_in_data[31:28], ring_in_data[27:22] - 6'd1, ring_in_data[21:0]},
+                                                 frame_end: 1'b0});
+          end else if (node_busy) begin
+            in_fate = 2;
+          end else begin
+            in_fate = 3;
+          end
+        end else if (ring_in_valid) begin
+          in_command = 0;
+          if (in_fate == 1) forward_queue.push_back(ring_beat_t'{edge_number: ring_cycle + 2, data: ring_in_data, frame_end: 1'b1});
+          if (in_fate == 2) drops_seen++;
+          if (in_fate == 3) node_busy = 1;
+        end else if (in_command) begin
+          report_error("bench: ring command beat without a data beat");
+          in_command = 0;
+        end
+      end
+      ring_rst_previous = rst;
+    end
+  end
+
+  // Drive one frame; returns the time of the edge that takes its first beat.
+  task automatic ring_frame(bit [31:0] command, bit [31:0] data, output longint start);
+    int reset_delay;
+    @(negedge ring_clk);
+    while (!ring_rst_n || !ring_rst_previous) @(negedge ring_clk);
+    ring_in_valid = 1;
+    ring_in_data = command;
+    start = now_ps() + RING_HALF_PS;
+    // The forked task reads its argument when it starts, so pass a copy.
+    reset_delay = ring_reset_offset;
+    ring_reset_offset = -1;
+    if (reset_delay >= 0) begin
+      fork
+        scheduled_ring_reset(reset_delay);
+      join_none
+    end
+    @(negedge ring_clk);
+    ring_in_data = data;
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = 32'(stimulus.next());
+  endtask
+
+  // Whether the core was ready (wanted 1) or not ready (wanted 0) at some
+  // time in [from, to]; it is not ready from each E0 until ready rises.
+  function automatic bit core_ready_somewhere(longint from, longint to, bit wanted);
+    foreach (not_ready_start[i]) begin
+      if (wanted && not_ready_start[i] <= from && (not_ready_end[i] < 0 || not_ready_end[i] > to)) return 0;
+      if (!wanted && not_ready_start[i] <= to && (not_ready_end[i] < 0 || not_ready_end[i] > from)) return 1;
+    end
+    return wanted;
+  endfunction
+
+  // End of the not-ready time around t: 0 when the core was ready, -1 while it still is not.
+  function automatic longint core_ready_after(longint t);
+    foreach (not_ready_start[i])
+      if (not_ready_start[i] <= t && (not_ready_end[i] < 0 || not_ready_end[i] > t)) return not_ready_end[i];
+    return 0;
+  endfunction
+
+  bit [1:0]  ring_status;
+  bit [31:0] ring_data;
+  bit        ring_answered;
+
+  // Ring accesses run in one process; the callers wait on it.
+  bit        ring_job_go = 0;
+  bit        ring_job_write;
+  bit [15:0] ring_job_address;
+  bit [31:0] ring_job_value;
+  bit        ring_job_quiet;
+
+  task automatic ring_access(bit write, bit [15:0] address, bit [31:0] value, bit quiet = 0);
+    while (ring_job_go) @(posedge ring_clk);
+    ring_job_write = write;
+    ring_job_address = address;
+    ring_job_value = value;
+    ring_job_quiet = quiet;
+    ring_job_go = 1;
+    while (ring_job_go) @(posedge ring_clk);
+  endtask
+
+  initial begin : ring_server
+    forever begin
+      @(posedge ring_clk);
+      if (ring_job_go) begin
+        ring_access_checked(ring_job_write, ring_job_address, ring_job_value, ring_job_quiet);
+        ring_job_go = 0;
+      end
+    end
+  end
+
+  // One register access over the ring, checked against the model.
+  task automatic ring_access_checked(bit write, bit [15:0] address, bit [31:0] value, bit quiet);
+    int        reset_delay;
+    bit [31:0] command;
+    bit        context_access;
+    bit        refused;
+    int        qp;
+    int        word;
+    longint    start;
+    longint    wait_cycles;
+    bit        aborted_possible;
+    string     allowed;
+
+    while (ring_master_busy) @(posedge ring_clk);
+    ring_master_busy = 1;
+    context_access = address >= 16'h1000 && address < 16'h2000;
+    qp = int'(address - 16'h1000) / 4;
+    word = int'(address[1:0]);
+    refused = !(address == 0 || address == 1 || context_access) || (write && !context_access)
+              || (write && context_access && word == 0 && value[0] && (value[31:16] < 64 || value[31:16] > 9216));
+    command = {1'b0, write, 2'b00, 6'd0, case_mode ? 6'd0 : 6'(stimulus.next()), address};
+
+    // open the window before the edge that takes the first beat
+    @(negedge ring_clk);
+    while (!ring_rst_n || !ring_rst_previous) @(negedge ring_clk);
+    ring_done = 0;
+    ring_lost = 0;
+    ring_print = case_mode && !quiet;
+    start = now_ps() + RING_HALF_PS;
+    if (context_access && !refused) begin
+      if (write) board.begin_write(qp, word, value, start);
+      else board.begin_read(qp, word, start);
+    end
+    ring_in_valid = 1;
+    ring_in_data = command;
+    // The forked task reads its argument when it starts, so pass a copy.
+    reset_delay = ring_reset_offset;
+    ring_reset_offset = -1;
+    if (reset_delay >= 0) begin
+      fork
+        scheduled_ring_reset(reset_delay);
+      join_none
+    end
+    @(negedge ring_clk);
+    ring_in_data = (write || case_mode) ? value : 32'(stimulus.next());
+    @(negedge ring_clk);
+    ring_in_valid = 0;
+    ring_in_data = case_mode ? 32'h0 : 32'(stimulus.next());
+
+    wait_cycles = 0;
+    while (!ring_done && !ring_lost && wait_cycles < 1500) begin
+      @(posedge ring_clk);
+      wait_cycles++;
+    end
+    ring_answered = ring_done;
+    ring_status = ring_response_command[29:28];
+    ring_data = ring_response_data;
+    ring_master_busy = 0;
+
+    // give up an access ended by a ring reset
+    if (!ring_done) begin
+      if (!ring_lost) begin
+        report_error($sformatf("ring: no response to %s of %h in 1500 ring cycles", write ? "write" : "read", address));
+        end_run();
+      end
+      if (context_access && !refused) begin
+        if (write) board.end_write(qp, 0);
+        else board.lose_read();
+      end
+      ring_answered = 0;
+      return;
+    end
+
+    // check the response frame
+    if (ring_response_command[15:0] != address || ring_response_command[27:22] != 0 || ring_response_command[30] != write
+        || !ring_response_command[31])
+      report_error($sformatf("ring: response command %h does not answer request %h", ring_response_command, command));
+    aborted_possible = context_access && last_e0_ps >= start - 4 * 2 * RING_HALF_PS && last_e0_ps <= ring_response_ps;
+
+    if (refused) begin
+      if (ring_status != 1) report_error($sformatf("ring: %s of %h answered with status %0d, expected 1 (refused)",
+                                                   write ? "write" : "read", address, ring_status));
+      if (ring_data != 0 && !(write && ring_data == value))
+        report_error($sformatf("ring: refused %s of %h returned data %h", write ? "write" : "read", address, ring_data));
+      return;
+    end
+
+    if (address == 0) begin
+      if (ring_status != 0 || ring_data != ID_VALUE)
+        report_error($sformatf("ring: ID read gave status %0d data %h", ring_status, ring_data));
+      return;
+    end
+
+    if (address == 1) begin
+      if (ring_status != 0) report_error($sformatf("ring: STATUS read gave status %0d", ring_status));
+      if (lanes == 0) begin
+        lanes = int'(ring_data[11:8]);
+        if (lanes < 3 || lanes > 10) report_error($sformatf("ring: STATUS reports %0d lanes, outside 3 to 10", lanes));
+      end else if (int'(ring_data[11:8]) != lanes) begin
+        report_error($sformatf("ring: STATUS lanes changed from %0d to %0d", lanes, ring_data[11:8]));
+      end
+      if (!core_ready_somewhere(start - 3 * 2 * RING_HALF_PS, ring_response_ps, ring_data[0]))
+        report_error($sformatf("ring: STATUS core ready %0d does not match the core's state during the access", ring_data[0]));
+      return;
+    end
+
+    // check a context word
+    if (ring_status == 2 && aborted_possible) begin
+      if (write) board.end_write(qp, 0);
+      else board.lose_read();
+      return;
+    end
+    if (ring_status != 0) begin
+      report_error($sformatf("ring: context %s of %h answered with status %0d", write ? "write" : "read", address, ring_status));
+      if (write) board.drop_write(qp);
+      else board.lose_read();
+      return;
+    end
+    if (core_ready_after(start) != 0 && (core_ready_after(start) < 0 || ring_response_ps < core_ready_after(start)))
+      report_error("ring: context access answered before the core was ready");
+    if (write) begin
+      if (word == 0) qp_mulpdu[qp] = int'(value[31:16]);
+      if (ring_data != value) report_error($sformatf("ring: write response of %h carries %h, not the written %h", address, ring_data, value));
+      board.end_write(qp, !aborted_possible);
+    end else begin
+      if (!board.end_read(qp, ring_data, allowed))
+        report_error($sformatf("ring: read of qp %0d word %0d gave %h, expected one of%s", qp, word, ring_data, allowed));
+    end
+  endtask
+
+  // A frame that the node must forward; waits until it has left.
+  task automatic ring_forward(bit [31:0] command, bit [31:0] data, bit beside = 0);
+    int forwards_before;
+    int limit;
+    longint start;
+    while (ring_master_busy && !beside) @(posedge ring_clk);
+    if (!beside) ring_master_busy = 1;
+    forwards_before = forwards_done;
+    ring_frame(command, data, start);
+    limit = 0;
+    while (forwards_done == forwards_before && limit < 20) begin
+      @(posedge ring_clk);
+      limit++;
+    end
+    if (forwards_done == forwards_before) report_error($sformatf("ring: frame %h was not forwarded", command));
+    if (!beside) ring_master_busy = 0;
+  endtask
+
+  task automatic context_write(int qp, int word, bit [31:0] value);
+    ring_access(1, 16'h1000 + 16'(4 * qp + word), value);
+  endtask
+
+  task automatic context_read(int qp, int word);
+    ring_access(0, 16'h1000 + 16'(4 * qp + word), 0);
+  endtask
+
+  task automatic configure_qp(int qp, bit enable, bit port, int mulpdu);
+    context_write(qp, 0, {16'(mulpdu), 14'(stimulus.next()), port, enable});
+  endtask
+
+  task automatic pulse_ring_reset(int length);
+    @(negedge ring_clk);
+    ring_rst_n = 0;
+    repeat (length) @(negedge ring_clk);
+    ring_rst_n = 1;
+  endtask
+
+  // stimulus
+
+  request_maker maker;
+
+  function automatic request_t make_request(int opcode, int qp, int count, longint total);
+    return maker.make(opcode, qp, count, total);
+  endfunction
+
+  function automatic void push_request(request_t request, int last_at = -1, int extra = 0, bit [7:0] mark = 0);
+    maker.beats(request, last_at, extra, mark, 0, wr_queue);
+  endfunction
+
+  function automatic void push_rr(int qp, longint length, bit [7:0] mark = 0);
+    rr_queue.push_back(maker.read_response(qp, length, mark));
+  endfunction
+
+  // traffic generator settings
+  int        qp_mulpdu [int];
+  bit        generating = 0;
+  int        traffic_qps [$];
+  int        traffic_min_bytes = 4096;
+  int        traffic_max_bytes = 16384;
+  int        traffic_min_sges = 1;
+  int        traffic_max_sges = 8;
+  int        traffic_write_percent = 40;
+  int        traffic_solicited_percent = 10;
+  int        traffic_rr_percent = 10;
+  int        traffic_rr_max_bytes = 16384;
+  int        traffic_zero_percent = 0;
+  int        traffic_error_percent = 0;
+  int        traffic_wr_depth = 6;
+  int        traffic_rr_depth = 2;
+  int        traffic_port1_limit = 1000;
+
+  function automatic int waiting_on_port(int port);
+    int total;
+    total = 0;
+    foreach (traffic_qps[i]) total += board.waiting(traffic_qps[i], port);
+    return total;
+  endfunction
+
+  function automatic void push_malformed(int qp);
+    request_t request;
+    case (stimulus.range(0, 4))
+      0: push_request(make_request(stimulus.range(0, 2), qp, stimulus.range(9, 15), 64), -1, stimulus.range(0, 3));
+      1: begin
+        request = make_request(stimulus.range(0, 2), qp, stimulus.range(1, 8), 600);
+        push_request(request, stimulus.range(0, (int'(request.sge_count) + 3) / 4 - 1));
+      end
+      2: push_request(make_request(stimulus.range(0, 2), qp, stimulus.range(0, 8), 600), 100, 0);
+      3: push_request(make_request(stimulus.range(3, 15), qp, stimulus.range(0, 8), 600));
+      default: begin
+        request = make_request(stimulus.range(0, 2), qp, stimulus.range(1, 8), 600);
+        request.length[stimulus.range(0, int'(request.sge_count) - 1)] = 0;
+        push_request(request);
+      end
+    endcase
+  endfunction
+
+  // Keep a random message within about 60 segments of its QP's MULPDU.
+  function automatic longint segment_budget(int qp);
+    if (!qp_mulpdu.exists(qp) || qp_mulpdu[qp] < 64) return 60 * 46;
+    return 60 * longint'(qp_mulpdu[qp] - 18);
+  endfunction
+
+  function automatic void generate_one();
+    int qp;
+    int opcode;
+    int count;
+    longint total;
+    qp = traffic_qps[stimulus.range(0, traffic_qps.size() - 1)];
+    if (traffic_port1_limit < 1000 && qp % 2 == 1 && waiting_on_port(1) >= traffic_port1_limit) return;
+    if (stimulus.chance(traffic_error_percent)) begin
+      push_malformed(qp);
+      return;
+    end
+    opcode = stimulus.chance(traffic_write_percent) ? 2 : (stimulus.chance(traffic_solicited_percent) ? 1 : 0);
+    if (stimulus.chance(traffic_zero_percent)) begin
+      push_request(make_request(opcode, qp, 0, 0));
+      return;
+    end
+    count = stimulus.range(traffic_min_sges, traffic_max_sges);
+    total = longint'(stimulus.range(traffic_min_bytes, traffic_max_bytes));
+    if (total > segment_budget(qp)) total = segment_budget(qp);
+    if (total < count) total = count;
+    push_request(make_request(opcode, qp, count, total));
+  endfunction
+
+  initial begin : traffic_generator
+    int qp;
+    forever begin
+      @(posedge core_clk);
+      if (!generating || traffic_qps.size() == 0) continue;
+      if (wr_queue.size() < traffic_wr_depth) generate_one();
+      if (traffic_rr_percent > 0 && rr_queue.size() < traffic_rr_depth && stimulus.chance(traffic_rr_percent)) begin
+        qp = traffic_qps[stimulus.range(0, traffic_qps.size() - 1)];
+        if (!(traffic_port1_limit < 1000 && qp % 2 == 1 && waiting_on_port(1) >= traffic_port1_limit))
+          push_rr(qp, stimulus.chance(traffic_zero_percent) ? 0 : longint'(stimulus.range(1, int'(traffic_rr_max_bytes < segment_budget(qp)
+                                                                                                  ? traffic_rr_max_bytes : segment_budget(qp)))));
+      end
+    end
+  end
+
+  // common steps
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic core_ready_body(int limit);
+    int waited;
+    waited = 0;
+    while ((core_hold || !core_rst_n) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (core_hold) report_error("core never became ready after reset");
+    @(posedge core_clk);
+  endtask
+
+  task automatic inputs_sent_body(int limit);
+    int waited;
+    waited = 0;
+    while ((wr_queue.size() > 0 || rr_queue.size() > 0 || wr_presenting || rr_presenting) && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= limit) report_error("watchdog: work requests or read responses not taken");
+  endtask
+
+  // Wait until every accepted message has completed, then check the model.
+  task automatic drained_body(int limit);
+    int waited;
+    string missing;
+    inputs_sent_body(limit);
+    waited = 0;
+    while (outstanding > 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      if (cycle - last_output_cycle > 20000) begin
+        report_error($sformatf("watchdog: %0d messages outstanding and no output for 20000 cycles", outstanding));
+        end_run();
+      end
+    end
+    if (outstanding > 0) report_error($sformatf("watchdog: %0d messages still outstanding", outstanding));
+    wait_cycles(4);
+    missing = board.undelivered();
+    if (missing != "") report_error($sformatf("messages accepted but not fully delivered on qp%s", missing));
+    if (desc0_valid || desc1_valid || cpl_valid) report_error("an output is valid with nothing left to deliver");
+  endtask
+
+  // Waits on the core run in one process; the callers block on it.
+  bit core_job_go = 0;
+  int core_job_kind;
+  int core_job_limit;
+
+  task automatic core_job(int kind, int limit);
+    while (core_job_go) @(posedge core_clk);
+    core_job_kind = kind;
+    core_job_limit = limit;
+    core_job_go = 1;
+    while (core_job_go) @(posedge core_clk);
+  endtask
+
+  initial begin : core_server
+    forever begin
+      @(posedge core_clk);
+      if (core_job_go) begin
+        case (core_job_kind)
+          0: core_ready_body(core_job_limit);
+          1: inputs_sent_body(core_job_limit);
+          default: drained_body(core_job_limit);
+        endcase
+        core_job_go = 0;
+      end
+    end
+  end
+
+  task automatic wait_core_ready(int limit = 1000);
+    core_job(0, limit);
+  endtask
+
+  task automatic wait_inputs_sent(int limit = 50000);
+    core_job(1, limit);
+  endtask
+
+  task automatic wait_drained(int limit = 100000);
+    core_job(2, limit);
+  endtask
+
+  task automatic read_id_status();
+    ring_access(0, 16'h0000, 0, 1);
+    ring_access(0, 16'h0001, 0, 1);
+  endtask
+
+  task automatic start_up(int core_low = 24, int ring_low = 6);
+    core_reset_left = core_low;
+    ring_rst_n = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    fork
+      begin
+        repeat (ring_low) @(negedge ring_clk);
+        ring_rst_n = 1;
+      end
+    join_none
+    phase("power-up reset");
+    wait_cycles(core_low + 2);
+    wait_core_ready();
+    while (!ring_rst_n) @(posedge core_clk);
+    read_id_status();
+    phase($sformatf("STATUS reports %0d lanes", lanes));
+  endtask
+
+  task automatic enable_qps(int qps [$], int mulpdu);
+    foreach (qps[i]) configure_qp(qps[i], 1, 1'(qps[i] % 2), mulpdu);
+  endtask
+
+  task automatic core_reset(int length);
+    core_reset_length = length;
+    core_reset_left = length;
+    wait_cycles(2);
+  endtask
+
+  function automatic void set_ready_all(int mode, int percent = 100);
+    for (int k = 0; k < 3; k++) begin
+      ready_mode[k] = mode;
+      ready_percent[k] = percent;
+    end
+  endfunction
+
+  // runs
+
+  task automatic run_workload();
+    int qps [$];
+    longint count_start;
+    longint cycle_start;
+    longint start_ps;
+    real rate;
+    start_up();
+    phase("enable 64 QPs on alternate ports at MULPDU 1448");
+    for (int i = 0; i < 64; i++) qps.push_back((i * 37 + 5) % 1024);
+    foreach (qps[i]) configure_qp(qps[i], 1, 1'(i % 2), 1448);
+    traffic_qps = qps;
+    traffic_min_bytes = 4096;
+    traffic_max_bytes = 16384;
+    traffic_min_sges = 1;
+    traffic_max_sges = 8;
+    traffic_write_percent = 40;
+    traffic_rr_percent = 12;
+    traffic_rr_max_bytes = 16384;
+    phase("sends, RDMA writes and read responses, both ports ready");
+    generating = 1;
+    wait_cycles(1500);
+    count_start = descriptors_total;
+    cycle_start = cycle;
+    start_ps = now_ps();
+    wait_cycles(8000);
+    rate = real'(descriptors_total - count_start) * 1000.0 / real'(cycle - cycle_start);
+    $display("FIGURE workload_start_ns %0.1f", real'(start_ps) / 1000.0);
+    $display("FIGURE workload_end_ns %0.1f", real'(now_ps()) / 1000.0);
+    generating = 0;
+    phase($sformatf("%0d descriptors in %0d cycles, %0.1f per 1000 cycles, %0.1f%% of %0d lanes",
+                    descriptors_total - count_start, cycle - cycle_start, rate, rate * 0.8 / real'(lanes), lanes));
+    phase("drain");
+    wait_drained();
+    $display("FIGURE descriptors_per_kcycle %0.1f", rate);
+    $display("FIGURE lanes %0d", lanes);
+  endtask
+
+  task automatic run_latency();
+    int qps [$];
+    int a;
+    int b;
+    start_up();
+    for (int qp = 0; qp < 8; qp++) qps.push_back(qp);
+    enable_qps(qps, 1448);
+    latency_on = 1;
+    latency_worst = -1;
+
+    phase("back-to-back two-beat sends on both ports");
+    for (int pair = 0; pair < 60; pair++) begin
+      a = stimulus.range(0, 7);
+      b = (pair % 3 == 0) ? (a + 2) % 8 : (a + 1) % 8;
+      push_request(make_request(stimulus.range(0, 1), a, stimulus.range(1, 4), longint'(stimulus.range(16, 2800))));
+      push_request(make_request(stimulus.range(0, 1), b, stimulus.range(1, 4), longint'(stimulus.range(16, 2800))));
+      wait_drained(2000);
+      wait_cycles(stimulus.range(0, 6));
+    end
+
+    phase("three-beat work requests and zero-length sends");
+    for (int i = 0; i < 16; i++) begin
+      push_request(make_request(stimulus.range(0, 2), stimulus.range(0, 7), stimulus.range(5, 8), longint'(stimulus.range(64, 6000))));
+      wait_drained(2000);
+      push_request(make_request(stimulus.range(0, 2), stimulus.range(0, 7), 0, 0));
+      wait_drained(2000);
+    end
+
+    phase("read responses");
+    for (int i = 0; i < 16; i++) begin
+      push_rr(stimulus.range(0, 7), longint'(stimulus.range(0, 5000)));
+      wait_drained(2000);
+    end
+    latency_on = 0;
+    phase($sformatf("%0d messages measured, worst first-descriptor latency %0d cycles", latency_count, latency_worst));
+    $display("FIGURE latency_cycles %0d", latency_worst);
+  endtask
+
+  task automatic run_single_sge();
+    int qps [$];
+    longint count_start;
+    longint cycle_start;
+    int next;
+    real rate;
+    start_up();
+    for (int qp = 0; qp < 64; qp++) qps.push_back(qp * 5);
+    enable_qps(qps, 1448);
+
+    // Rotate over 64 QPs so that no message waits behind one of its own QP.
+    phase("4 KiB one-SGE sends at MULPDU 1448");
+    next = 0;
+    for (int step = 0; step < 4800; step++) begin
+      if (wr_queue.size() < 6) begin
+        push_request(make_request(step % 5 == 0 ? 1 : 0, qps[next], 1, 64'd4096));
+        next = (next + 1) % qps.size();
+      end
+      if (step == 800) begin
+        count_start = descriptors_total;
+        cycle_start = cycle;
+      end
+      @(posedge core_clk);
+    end
+    rate = real'(descriptors_total - count_start) * 1000.0 / real'(cycle - cycle_start);
+    phase($sformatf("%0.1f descriptors per 1000 cycles, %0.1f%% of one per cycle per 8 lanes with %0d lanes",
+                    rate, rate * 0.8 / real'(lanes), lanes));
+    if (rate * 0.8 / real'(lanes) < 95.0) report_error("4 KiB one-SGE sends stay below 95% of the lanes' rate");
+    wait_drained();
+  endtask
+
+  // short messages for the context run
+  function automatic void push_short(int qp);
+    case (stimulus.range(0, 3))
+      0: push_request(make_request(stimulus.range(0, 1), qp, 0, 0));
+      1: push_request(make_request(stimulus.range(0, 1), qp, stimulus.range(1, 4), longint'(stimulus.range(4, 700))));
+      2: push_request(make_request(2, qp, stimulus.range(1, 4), longint'(stimulus.range(4, 700))));
+      default: push_request(make_request(stimulus.range(0, 1), qp, 1, longint'(stimulus.range(1, 90))));
+    endcase
+  endfunction
+
+  bit stream_on = 0;
+  int stream_qps [$];
+
+  initial begin : short_stream
+    forever begin
+      @(posedge core_clk);
+      if (!stream_on || stream_qps.size() == 0) continue;
+      if (wr_queue.size() < 3) push_short(stream_qps[stimulus.range(0, stream_qps.size() - 1)]);
+      if (rr_queue.size() < 1 && stimulus.chance(20)) push_rr(stream_qps[stimulus.range(0, stream_qps.size() - 1)], longint'(stimulus.range(0, 300)));
+    end
+  end
+
+  task automatic run_context();
+    int qps [$];
+    int bank [$];
+    bit [31:0] value;
+    start_up();
+    qps = {0, 4, 8, 1, 5, 12};
+    enable_qps(qps, 1448);
+    context_write(0, 1, 32'hffff_fff0);
+    context_write(4, 1, 32'h8000_0000);
+
+    phase("back-to-back requests to one QP");
+    for (int i = 0; i < 48; i++) begin
+      push_short(0);
+      if (i % 4 == 0) push_rr(0, longint'(stimulus.range(0, 300)));
+    end
+    wait_drained();
+    context_read(0, 1);
+
+    phase("back-to-back requests to QPs 0, 4 and 8 of one context bank");
+    bank = {0, 4, 8};
+    for (int i = 0; i < 90; i++) begin
+      if (i % 2 == 0) push_request(make_request(stimulus.range(0, 1), bank[i % 3], 0, 0));
+      else push_short(bank[i % 3]);
+      if (i % 3 == 1) push_rr(bank[(i + 1) % 3], longint'(stimulus.range(0, 200)));
+    end
+    wait_drained();
+    foreach (bank[i]) context_read(bank[i], 1);
+
+    phase("ring writes and reads between requests to one bank and to QP 5");
+    stream_qps = {0, 4, 8, 5};
+    stream_on = 1;
+    for (int round = 0; round < 3; round++) begin
+      context_write(0, 1, 32'hffff_fff0 + 32'(stimulus.range(0, 8)));
+      context_read(0, 1);
+      configure_qp(4, 1, 0, 512 + 64 * round);
+      configure_qp(8, 0, 0, 1448);
+      configure_qp(5, 0, 1, 1448);
+      context_read(5, 0);
+      context_read(0, 1);
+      configure_qp(8, 1, 1, 64);
+      configure_qp(5, 1, 1, 9216);
+      configure_qp(4, 1, 1, 1448);
+      value = stimulus.next();
+      context_write(0, 2, value);
+      context_write(0, 3, ~value);
+      context_read(0, 2);
+      context_read(0, 3);
+      context_write(8, 1, 32'(stimulus.next()));
+      context_read(4, 1);
+      context_read(8, 1);
+      context_read(5, 1);
+      configure_qp(4, 1, 0, 1448);
+      configure_qp(8, 1, 0, 1448);
+      configure_qp(5, 1, 1, 1448);
+    end
+    stream_on = 0;
+    wait_drained();
+    foreach (stream_qps[i])
+      for (int word = 0; word < 4; word++) context_read(stream_qps[i], word);
+
+    phase("a work request and a read response of one QP on one edge");
+    for (int i = 0; i < 24; i++) begin
+      wait_inputs_sent();
+      @(posedge core_clk);
+      if (i % 2 == 0) push_request(make_request(stimulus.range(0, 2), qps[i % 6], 0, 0));
+      else push_request(make_request(stimulus.range(0, 2), qps[i % 6], 1, longint'(stimulus.range(1, 2000))), -1, 0);
+      push_rr(qps[i % 6], longint'(stimulus.range(0, 2000)));
+      wait_cycles(3);
+    end
+    wait_drained();
+    phase($sformatf("%0d edges took a work request and a read response of one QP", same_edge_pairs));
+    foreach (qps[i]) context_read(qps[i], 1);
+  endtask
+
+  task automatic run_long_message();
+    longint held;
+    longint port0_start;
+    longint port1_start;
+    int qps [$];
+    request_t request;
+    real rate;
+    real floor_rate;
+    longint count_start;
+    longint cycle_start;
+    int waited;
+    start_up();
+    for (int qp = 0; qp < 16; qp++) qps.push_back(qp);
+    enable_qps(qps, 1448);
+
+    phase("a 1 MiB RDMA write among small messages");
+    request = make_request(2, 0, 4, 64'd1048576);
+    for (int k = 0; k < 4; k++) request.length[k] = 24'd262144;
+    watched_serial = serial_next;
+    wr_ready_low_worst = 0;
+    push_request(request);
+    wait_inputs_sent();
+    port0_start = descriptors_port[0];
+    port1_start = descriptors_port[1];
+    for (int qp = 1; qp < 16; qp++) traffic_qps.push_back(qp);
+    traffic_min_bytes = 2048;
+    traffic_max_bytes = 6144;
+    traffic_min_sges = 1;
+    traffic_max_sges = 4;
+    traffic_rr_percent = 5;
+    traffic_rr_max_bytes = 6000;
+    generating = 1;
+    waited = 0;
+    while (outstanding_qp[0] > 0 && waited < 30000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    generating = 0;
+    if (watched_segments != 732) report_error($sformatf("the 1 MiB write gave %0d descriptors, expected 732", watched_segments));
+    if (watched_last > watched_first) begin
+      rate = real'(watched_last_total - watched_first_total - (watched_segments - 1)) / real'(watched_last - watched_first);
+      floor_rate = 0.5 * real'(lanes - 1) / 8.0;
+      phase($sformatf("other messages got %0.3f descriptors per cycle while the long write was cut (at least %0.3f wanted)",
+                      rate, floor_rate));
+      phase($sformatf("longest wr_ready low with a beat waiting: %0d cycles, %0d and %0d descriptors on desc0 and desc1",
+                      wr_ready_low_worst, descriptors_port[0] - port0_start, descriptors_port[1] - port1_start));
+      if (rate < floor_rate)
+        report_error($sformatf("while the 1 MiB write was cut, other messages got %0.3f descriptors per cycle, below %0.3f, and wr_ready stayed low %0d cycles",
+                               rate, floor_rate, wr_ready_low_worst));
+    end
+    wait_drained();
+
+    phase("desc1_ready low for 2000 cycles with fewer than 32 messages waiting for port 1");
+    traffic_qps = qps;
+    traffic_min_bytes = 4096;
+    traffic_max_bytes = 8192;
+    traffic_max_sges = 8;
+    traffic_rr_percent = 0;
+    traffic_port1_limit = 24;
+    generating = 1;
+    wait_cycles(500);
+    ready_mode[1] = 2;
+    wait_cycles(100);
+    count_start = descriptors_port[0];
+    cycle_start = cycle;
+    wait_cycles(2000);
+    rate = real'(descriptors_port[0] - count_start) / real'(cycle - cycle_start);
+    phase($sformatf("desc0 kept %0.3f descriptors per cycle with %0d messages waiting for port 1", rate, waiting_on_port(1)));
+    if (rate < 0.8 / 8.0) report_error("desc0 slowed below one lane's rate while desc1 was stalled");
+    ready_mode[1] = 0;
+    generating = 0;
+    traffic_port1_limit = 1000;
+    wait_drained();
+
+    phase("the longest SGE and a 1 MiB send at MULPDU 9216, beside a burst of 160 read responses");
+    configure_qp(14, 1, 0, 9216);
+    configure_qp(15, 1, 1, 9216);
+    request = make_request(2, 14, 1, 64'd16777215);
+    request.tagged_offset = 64'hffff_ffff_ff80_0000;
+    push_request(request);
+    request = make_request(0, 15, 8, 64'd1048576);
+    for (int k = 0; k < 8; k++) request.length[k] = 24'd131072;
+    push_request(request);
+    for (int i = 0; i < 160; i++) push_rr(i % 14, i % 9 == 0 ? 0 : longint'(stimulus.range(1, 12000)));
+    wait_drained();
+
+    phase("both descriptor ports stalled: at least 32 messages held for each port");
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    held = accepted_total;
+    for (int i = 0; i < 160; i++) push_request(make_request(0, i % 16, 1, longint'(stimulus.range(1, 1000))));
+    waited = 0;
+    while (waited < 400) begin
+      count_start = accepted_total;
+      wait_cycles(50);
+      waited = (accepted_total == count_start) ? waited + 50 : 0;
+    end
+    phase($sformatf("%0d messages accepted before wr_ready stayed low", accepted_total - held));
+    if (accepted_total - held < 64) report_error("fewer than 32 messages held for each stalled descriptor port");
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_drained();
+  endtask
+
+  task automatic run_errors();
+    request_t request;
+    start_up();
+    configure_qp(1, 1, 1, 1448);
+    configure_qp(7, 1, 0, 1448);
+    configure_qp(2, 1, 0, 64);
+    configure_qp(3, 1, 1, 9216);
+    configure_qp(6, 0, 0, 1448);
+
+    phase("SGE count above 8, with and without extra beats");
+    for (int count = 9; count < 16; count++) begin
+      push_request(make_request(count % 3, 1, count, 64), -1, count % 5);
+      push_request(make_request(0, 7, 2, 100));
+    end
+    push_request(make_request(0, 1, 12, 64), -1, 3);
+    push_request(make_request(5, 6, 10, 64), -1, 1);
+    push_request(make_request(0, 1, 1, 100));
+
+    phase("early and missing wr_last");
+    push_request(make_request(0, 1, 5, 500), 0);
+    push_request(make_request(0, 1, 5, 500), 1);
+    push_request(make_request(2, 7, 1, 500), 0);
+    push_request(make_request(0, 7, 8, 500), 1);
+    push_request(make_request(0, 1, 0, 0), 1, 1);
+    push_request(make_request(1, 1, 4, 500), 3, 2);
+    push_request(make_request(0, 7, 8, 500), 3, 1);
+    push_request(make_request(2, 7, 3, 500), 4, 3);
+    push_request(make_request(0, 1, 1, 100));
+    push_request(make_request(7, 1, 5, 500), 1);
+    request = make_request(0, 7, 4, 500);
+    request.length[2] = 0;
+    push_request(request, 3, 1);
+    wait_drained();
+
+    phase("invalid opcodes");
+    for (int opcode = 3; opcode < 16; opcode++) begin
+      push_request(make_request(opcode, opcode % 2 ? 1 : 7, opcode % 9, 300));
+      push_request(make_request(opcode % 3, 7, 1, 50));
+    end
+    wait_drained();
+
+    phase("zero-length SGEs");
+    for (int position = 0; position < 8; position++) begin
+      request = make_request(position % 3, 1, 8, 800);
+      request.length[position] = 0;
+      push_request(request);
+      request = make_request(position % 3, 7, position + 1, 400);
+      request.length[position] = 0;
+      push_request(request);
+    end
+    request = make_request(0, 7, 5, 500);
+    request.length[5] = 0;
+    request.length[6] = 0;
+    request.length[7] = 0;
+    push_request(request);
+    request = make_request(9, 1, 3, 300);
+    request.length[0] = 0;
+    push_request(request);
+    wait_drained();
+
+    phase("disabled QP");
+    push_request(make_request(0, 6, 2, 300));
+    push_request(make_request(2, 6, 0, 0));
+    push_rr(6, 100);
+    push_rr(6, 0);
+    push_request(make_request(0, 7, 1, 300));
+    request = make_request(1, 6, 3, 300);
+    request.length[1] = 0;
+    push_request(request);
+    push_request(make_request(12, 6, 3, 300));
+    push_request(make_request(1, 6, 3, 300), 0);
+    push_request(make_request(1, 6, 11, 300));
+    push_rr(1, 0);
+    wait_drained();
+
+    phase("errors between good messages");
+    traffic_qps = {1, 7, 2, 3, 6};
+    traffic_min_bytes = 1;
+    traffic_max_bytes = 3000;
+    traffic_min_sges = 1;
+    traffic_max_sges = 8;
+    traffic_error_percent = 30;
+    traffic_zero_percent = 10;
+    traffic_rr_percent = 20;
+    traffic_rr_max_bytes = 3000;
+    generating = 1;
+    wait_cycles(2500);
+    generating = 0;
+    traffic_error_percent = 0;
+    wait_drained();
+    context_read(1, 1);
+    context_read(7, 1);
+
+    phase("zero-length messages and the MULPDU range ends");
+    for (int qp = 1; qp < 4; qp++) begin
+      push_request(make_request(0, qp, 0, 0));
+      push_request(make_request(2, qp, 0, 0));
+      push_rr(qp, 0);
+      push_request(make_request(0, qp, 8, 20000));
+      push_request(make_request(2, qp, 8, 20000));
+      push_rr(qp, 20000);
+      push_request(make_request(1, qp, 3, 47));
+      push_request(make_request(2, qp, 3, 51));
+    end
+    wait_drained();
+
+    phase("refused ring writes and reads");
+    configure_qp(2, 1, 1, 63);
+    configure_qp(2, 1, 0, 9217);
+    configure_qp(2, 1, 0, 0);
+    configure_qp(2, 1, 1, 65535);
+    configure_qp(2, 1, 0, 18);
+    context_read(2, 0);
+    push_request(make_request(0, 2, 2, 200));
+    configure_qp(6, 1, 0, 10);
+    configure_qp(6, 1, 1, 9300);
+    context_read(6, 0);
+    push_request(make_request(0, 6, 1, 50));
+    configure_qp(6, 0, 1, 10);
+    context_read(6, 0);
+    configure_qp(6, 0, 0, 9999);
+    context_read(6, 0);
+    configure_qp(6, 1, 1, 64);
+    push_request(make_request(0, 6, 2, 200));
+    configure_qp(6, 1, 1, 9216);
+    push_request(make_request(2, 6, 2, 20000));
+    wait_drained();
+    ring_access(1, 16'h0000, 32'h1234_5678);
+    ring_access(1, 16'h0001, 32'hffff_ffff);
+    ring_access(1, 16'h0002, 32'h1);
+    ring_access(0, 16'h0002, 0);
+    ring_access(1, 16'h0003, 32'h5);
+    ring_access(0, 16'h00ff, 0);
+    ring_access(1, 16'h0fff, 32'h0540_0001);
+    ring_access(0, 16'h0fff, 0);
+    ring_access(1, 16'h2000, 32'h0540_0001);
+    ring_access(0, 16'h2000, 0);
+    ring_access(0, 16'h4001, 0);
+    ring_access(1, 16'h8000, 32'h1);
+    ring_access(0, 16'hffff, 0);
+    ring_access(1, 16'hffff, 32'h1);
+    read_id_status();
+    for (int word = 0; word < 4; word++) context_read(2, word);
+    context_read(1023, 0);
+
+    phase("frames for other nodes");
+    for (int hops = 1; hops < 64; hops += (hops < 4 ? 1 : 13)) begin
+      ring_forward({1'b0, 1'(hops % 2), 2'(hops), 6'(hops), 6'(stimulus.next()), 16'(stimulus.next())}, 32'(stimulus.next()));
+      ring_forward({1'b1, 1'(hops % 2), 2'(hops % 3), 6'(hops), 6'(stimulus.next()), 16'(stimulus.next())}, 32'(stimulus.next()));
+    end
+    ring_forward({1'b1, 1'b0, 2'd0, 6'd0, 6'h2a, 16'h0001}, 32'h0000_0801);
+    ring_forward({1'b1, 1'b1, 2'd1, 6'd0, 6'h00, 16'h1000}, 32'hdead_beef);
+    ring_forward({1'b0, 1'b1, 2'd3, 6'd63, 6'h3f, 16'hffff}, 32'hffff_ffff);
+    read_id_status();
+    context_read(1, 0);
+  endtask
+
+  // reset runs
+
+  int reset_qps [$];
+
+  task automatic reconfigure();
+    foreach (reset_qps[i]) configure_qp(reset_qps[i], 1, 1'(reset_qps[i] % 2), reset_qps[i] % 4 == 3 ? 64 : 1448);
+  endtask
+
+  task automatic check_contexts_cleared(int qps [$]);
+    foreach (qps[i]) begin
+      context_read(qps[i], 0);
+      context_read(qps[i], 1);
+    end
+  endtask
+
+  // Reset with the trigger armed; returns once the core is ready again.
+  task automatic triggered_reset(int trigger, bit [7:0] mark, int length, int limit = 3000);
+    int waited;
+    reset_fired = 0;
+    core_reset_length = length;
+    reset_trigger_mark = mark;
+    reset_trigger = trigger;
+    waited = 0;
+    while (!reset_fired && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!reset_fired) begin
+      reset_trigger = 0;
+      report_error($sformatf("bench: reset trigger %0d never met", trigger));
+    end
+    wait_cycles(length + 2);
+    wait_core_ready();
+  endtask
+
+  // A request to this node while it waits on the core is dropped.
+  task automatic ring_request_while_busy();
+    longint start;
+    int drops_before;
+    drops_before = drops_seen;
+    ring_frame({1'b0, 1'b0, 2'd0, 6'd0, 6'd0, 16'h0000}, 32'h0, start);
+    repeat (2) @(posedge ring_clk);
+    if (drops_seen == drops_before) report_error("bench: the request sent while the node was busy was not seen");
+  endtask
+
+  task automatic run_reset_core();
+    request_t request;
+    int kinds [$];
+    int some [$];
+    bit responded_first;
+    start_up(16, 4);
+    reset_qps = {0, 1, 2, 3, 4, 5, 6, 7};
+    reconfigure();
+    traffic_qps = reset_qps;
+    traffic_min_bytes = 1;
+    traffic_max_bytes = 9000;
+    traffic_min_sges = 1;
+    traffic_max_sges = 8;
+    traffic_rr_percent = 20;
+    traffic_rr_max_bytes = 9000;
+    traffic_zero_percent = 5;
+
+    phase("core reset in mid-traffic");
+    set_ready_all(1, 70);
+    generating = 1;
+    wait_cycles(1200);
+    core_reset(16);
+    generating = 0;
+    wait_core_ready();
+    set_ready_all(0);
+    some = {0, 1, 6, 7, 1023};
+    check_contexts_cleared(some);
+    read_id_status();
+    reconfigure();
+    generating = 1;
+    wait_cycles(600);
+    generating = 0;
+    wait_drained();
+
+    phase("requests presented before ready rises, and a context write held by the reset");
+    core_reset(16);
+    wait_cycles(2);
+    push_request(make_request(0, 0, 2, 300));
+    push_rr(1, 500);
+    wait_cycles(30);
+    fork
+      context_write(2, 0, {16'd1448, 14'd0, 1'b0, 1'b1});
+      begin
+        @(posedge ring_clk);
+        while (!node_busy) @(posedge ring_clk);
+        ring_request_while_busy();
+        ring_forward({1'b0, 1'b1, 2'd0, 6'd2, 6'd5, 16'h1004}, 32'h0bad_0bad, 1);
+        ring_forward({1'b1, 1'b0, 2'd1, 6'd0, 6'd0, 16'h0001}, 32'h0000_0001, 1);
+        if (!core_hold) report_error("bench: the reset ended before the frames beside the held access");
+      end
+    join
+    wait_core_ready();
+    wait_drained();
+    if (first_wr_after_reset != wr_rise_cycle)
+      report_error($sformatf("the work request waiting through the reset was taken on cycle %0d, wr_ready rose on %0d",
+                             first_wr_after_reset, wr_rise_cycle));
+    if (first_rr_after_reset != rr_rise_cycle)
+      report_error($sformatf("the read response waiting through the reset was taken on cycle %0d, rr_ready rose on %0d",
+                             first_rr_after_reset, rr_rise_cycle));
+    context_read(2, 0);
+    push_request(make_request(0, 2, 2, 3000));
+    wait_drained();
+    reconfigure();
+
+    phase("STATUS core ready through a reset");
+    core_reset(16);
+    for (int i = 0; i < 10; i++) ring_access(0, 16'h0001, 0, 1);
+    wait_core_ready();
+    ring_access(0, 16'h0001, 0, 1);
+    reconfigure();
+
+    phase("core reset on each beat of a work request and on a read response");
+    for (int beat = 0; beat < 4; beat++) begin
+      request = make_request(beat % 3, 1 + beat % 2, 7, 5000);
+      push_request(request, -1, 0, 8'h01);
+      for (int i = 0; i < 3; i++) wr_queue[wr_queue.size() - 3 + i].mark = (i == beat) ? 8'h02 : 8'h01;
+      if (beat == 3) push_request(make_request(0, 3, 0, 0), -1, 0, 8'h02);
+      triggered_reset(TRIGGER_WR_BEAT, 8'h02, 16);
+      reconfigure();
+      push_request(make_request(0, 1, 2, 3000));
+      wait_drained();
+    end
+    for (int beat = 0; beat < 2; beat++) begin
+      push_request(make_request(2, 4, 2, 1000), -1, 0, 8'h01);
+      wr_queue[wr_queue.size() - 2 + beat].mark = 8'h02;
+      triggered_reset(TRIGGER_WR_BEAT, 8'h02, 16);
+      reconfigure();
+    end
+    push_rr(5, 4000, 8'h03);
+    triggered_reset(TRIGGER_RR, 8'h03, 16);
+    reconfigure();
+    push_rr(5, 4000);
+    wait_drained();
+
+    phase("core reset on descriptor and completion transfers");
+    kinds = {TRIGGER_DESC0, TRIGGER_DESC1, TRIGGER_DESC0_LAST, TRIGGER_DESC1_FIRST, TRIGGER_CPL, TRIGGER_DESC0_HELD};
+    foreach (kinds[k]) begin
+      if (kinds[k] == TRIGGER_DESC0_HELD) ready_mode[0] = 2;
+      push_request(make_request(0, 1, 3, 6000));
+      push_request(make_request(2, 0, 3, 6000));
+      push_rr(2, 3000);
+      push_rr(3, 3000);
+      triggered_reset(kinds[k], 0, 16);
+      ready_mode[0] = 0;
+      reconfigure();
+      push_request(make_request(0, 0, 2, 3000));
+      push_request(make_request(0, 1, 2, 3000));
+      wait_drained();
+    end
+
+    phase("core reset on each core cycle of a context access");
+    responded_first = 0;
+    for (int offset = 0; offset < 90 && !responded_first; offset++) begin
+      fork
+        begin
+          if (offset % 3 == 2) context_read(6, 0);
+          else context_write(6, offset % 2, 32'h0540_0001 + 32'(offset << 4));
+        end
+        begin
+          @(posedge core_clk);
+          while (!ring_in_valid) @(posedge core_clk);
+          repeat (offset) @(posedge core_clk);
+          core_reset_length = 16;
+          core_reset_left = 16;
+        end
+      join
+      if (ring_answered && ring_response_ps < last_e0_ps) responded_first = 1;
+      wait_cycles(4);
+      wait_core_ready();
+      context_read(6, offset % 3 == 2 ? 0 : offset % 2);
+    end
+    if (!responded_first) report_error("bench: the context access never finished before the reset");
+    reconfigure();
+    context_read(6, 0);
+
+    phase("minimum core reset from random states");
+    for (int round = 0; round < 3; round++) begin
+      set_ready_all(1, 60);
+      generating = 1;
+      fork
+        context_write(7, 1, 32'(stimulus.next()));
+        wait_cycles(stimulus.range(100, 400));
+      join
+      core_reset(16);
+      generating = 0;
+      wait_core_ready();
+      set_ready_all(0);
+      some = {0, 3, 7};
+      check_contexts_cleared(some);
+      reconfigure();
+      generating = 1;
+      wait_cycles(300);
+      generating = 0;
+      wait_drained();
+    end
+  endtask
+
+  task automatic run_reset_ring();
+    int word;
+    bit answered;
+    longint answer_ps;
+    bit done;
+    longint start;
+    int forwards_before;
+    start_up(16, 4);
+    reset_qps = {0, 1, 2, 3, 4, 5, 6, 7};
+    reconfigure();
+    traffic_qps = {0, 1, 2, 3};
+    traffic_min_bytes = 1;
+    traffic_max_bytes = 6000;
+    traffic_rr_percent = 15;
+    traffic_rr_max_bytes = 6000;
+
+    phase("ring reset in mid-traffic, idle and during a context read");
+    set_ready_all(1, 80);
+    generating = 1;
+    wait_cycles(300);
+    pulse_ring_reset(4);
+    ring_access(0, 16'h0000, 0);
+    ring_reset_offset = 3;
+    context_read(5, 0);
+    while (ring_reset_active) @(posedge ring_clk);
+    ring_access(0, 16'h0001, 0);
+    context_read(5, 0);
+
+    phase("ring reset on each ring cycle of a frame and its response");
+    for (int kind = 0; kind < 5; kind++) begin
+      done = 0;
+      for (int offset = 0; offset < 60 && !done; offset++) begin
+        ring_reset_offset = offset;
+        forwards_before = forwards_done;
+        word = offset % 3;
+        case (kind)
+          0: begin
+            if (word == 0) context_write(6, 0, {16'(64 + offset), 14'(offset), 1'b1, 1'b1});
+            else if (word == 1) context_write(6, 1, 32'(stimulus.next()));
+            else context_read(6, 2);
+          end
+          1: ring_access(0, 16'h0000, 0);
+          2: ring_access(0, 16'h0001, 0);
+          3: ring_frame({1'b0, 1'b0, 2'd0, 6'd3, 6'd0, 16'h1000}, 32'h5, start);
+          default: ring_frame({1'b1, 1'b1, 2'd0, 6'd0, 6'd0, 16'h1000}, 32'h5, start);
+        endcase
+        answered = ring_answered;
+        answer_ps = ring_response_ps;
+        while (ring_reset_active && ring_rst_n) @(posedge ring_clk);
+        if (kind < 3) done = answered && answer_ps < ring_reset_sampled_ps;
+        else done = forwards_done > forwards_before && forward_done_ps < ring_reset_sampled_ps;
+
+        // send a frame on the edge after the release, then read the word once the core is done with it
+        case (offset % 3)
+          0: ring_access(0, 16'h0000, 0);
+          1: context_read(7, 2);
+          default: context_write(7, 3, 32'(stimulus.next()));
+        endcase
+        if (!ring_answered) report_error("the first access after a ring reset got no response");
+        if (kind == 0) begin
+          wait_cycles(60);
+          context_read(6, word);
+        end
+      end
+      if (!done) report_error($sformatf("bench: ring frame kind %0d never finished before the reset", kind));
+    end
+    generating = 0;
+    set_ready_all(0);
+    wait_drained();
+    for (int word = 0; word < 4; word++) context_read(6, word);
+    push_request(make_request(0, 6, 2, 3000));
+    phase($sformatf("%0d frames taken on the edge after a ring reset release", first_edge_frames));
+    if (first_edge_frames < 40) report_error("bench: too few frames on the edge after the ring reset release");
+  endtask
+
+  task automatic run_reset_both();
+    int some [$];
+    start_up(16, 4);
+    reset_qps = {0, 1, 2, 3, 4, 5};
+    some = reset_qps;
+    traffic_qps = reset_qps;
+    traffic_min_bytes = 1;
+    traffic_max_bytes = 8000;
+    traffic_rr_percent = 20;
+    traffic_rr_max_bytes = 8000;
+    traffic_zero_percent = 5;
+    for (int round = 0; round < 6; round++) begin
+      phase($sformatf("both resets at their minimum lengths from a random state, overlap %0d", round));
+      reconfigure();
+      set_ready_all(1, 70);
+      generating = 1;
+      wait_cycles(stimulus.range(50, 400));
+      fork
+        context_write(round % 6, 1, 32'(stimulus.next()));
+        begin
+          @(posedge core_clk);
+          while (!ring_in_valid) @(posedge core_clk);
+          wait_cycles(stimulus.range(0, 40));
+          generating = 0;
+          case (round)
+            0: begin
+              core_reset_left = 16;
+              wait_cycles(3);
+              pulse_ring_reset(4);
+            end
+            1: begin
+              fork
+                pulse_ring_reset(4);
+              join_none
+              wait_cycles(5);
+              core_reset_left = 16;
+            end
+            2: begin
+              core_reset_left = 16;
+              pulse_ring_reset(4);
+            end
+            3: begin
+              core_reset_left = 24;
+              wait_cycles(3);
+              pulse_ring_reset(4);
+            end
+            4: begin
+              fork
+                pulse_ring_reset(8);
+              join_none
+              wait_cycles(6);
+              core_reset_left = 16;
+            end
+            default: begin
+              core_reset_left = 16;
+              wait_cycles(20);
+              pulse_ring_reset(4);
+            end
+          endcase
+          ring_access(0, 16'h0001, 0);
+        end
+      join
+      generating = 0;
+      wait_cycles(4);
+      wait_core_ready();
+      while (!ring_rst_n) @(posedge core_clk);
+      wait_cycles(4);
+
+      // check the state after power-up: no message, contexts cleared, ring idle
+      board.clear_contexts();
+      set_ready_all(0);
+      ring_access(0, 16'h0000, 0);
+      check_contexts_cleared(some);
+      wait_cycles(20);
+      if (desc0_valid || desc1_valid || cpl_valid) report_error("an output is valid after both resets");
+    end
+    reconfigure();
+    generating = 1;
+    wait_cycles(600);
+    generating = 0;
+    wait_drained();
+  endtask
+
+  task automatic run_random();
+    int qps [$];
+    int mulpdus [$];
+    int qp;
+    bit taken;
+    mulpdus = {64, 65, 66, 67, 100, 1448, 4000, 9215, 9216};
+    start_up();
+    while (qps.size() < 24) begin
+      qp = stimulus.range(0, 1023);
+      taken = 0;
+      foreach (qps[i])
+        if (qps[i] == qp) taken = 1;
+      if (taken) continue;
+      qps.push_back(qp);
+      configure_qp(qp, 1, 1'(stimulus.range(0, 1)), mulpdus[stimulus.range(0, mulpdus.size() - 1)]);
+    end
+    context_write(qps[0], 1, 32'hffff_fffe);
+    traffic_qps = qps;
+    for (int round = 0; round < 5; round++) begin
+      phase($sformatf("random traffic, round %0d", round));
+      traffic_min_bytes = 1;
+      traffic_max_bytes = stimulus.chance(50) ? 3000 : 20000;
+      traffic_min_sges = 1;
+      traffic_max_sges = 8;
+      traffic_write_percent = stimulus.range(10, 60);
+      traffic_rr_percent = stimulus.range(5, 40);
+      traffic_rr_max_bytes = stimulus.chance(30) ? 65536 : 4000;
+      traffic_zero_percent = stimulus.range(0, 15);
+      traffic_error_percent = stimulus.range(0, 6);
+      wr_gap_percent = stimulus.range(0, 50);
+      rr_gap_percent = stimulus.range(0, 50);
+      for (int k = 0; k < 3; k++) begin
+        ready_mode[k] = stimulus.range(0, 3);
+        if (ready_mode[k] == 2) ready_mode[k] = 1;
+        ready_percent[k] = ready_mode[k] == 3 ? stimulus.range(2, 40) : stimulus.range(20, 95);
+      end
+      generating = 1;
+      for (int access = 0; access < 8; access++) begin
+        qp = qps[stimulus.range(0, qps.size() - 1)];
+        case (stimulus.range(0, 5))
+          0: context_write(qp, 1, stimulus.chance(50) ? 32'hffff_ffff : 32'(stimulus.next()));
+          1: configure_qp(qp, 1, 1'(stimulus.range(0, 1)), mulpdus[stimulus.range(0, mulpdus.size() - 1)]);
+          2: context_read(qp, stimulus.range(0, 3));
+          3: context_write(qp, stimulus.range(2, 3), 32'(stimulus.next()));
+          4: begin
+            configure_qp(qp, 0, 0, 1448);
+            wait_cycles(stimulus.range(0, 200));
+            configure_qp(qp, 1, 1'(stimulus.range(0, 1)), mulpdus[stimulus.range(0, mulpdus.size() - 1)]);
+          end
+          default: wait_cycles(stimulus.range(50, 300));
+        endcase
+      end
+      wait_cycles(stimulus.range(300, 1000));
+      generating = 0;
+      wait_drained();
+      wr_gap_percent = 0;
+      rr_gap_percent = 0;
+      set_ready_all(0);
+    end
+    foreach (qps[i]) context_read(qps[i], 1);
+  endtask
+
+  // case files
+
+  task automatic run_case();
+    int file;
+    string line;
+    string command;
+    bit [63:0] number [6];
+    request_t request;
+    int count;
+    int line_number;
+    int position;
+    if (case_path == "") begin
+      report_error("no +case=PATH given");
+      return;
+    end
+    file = $fopen(case_path, "r");
+    if (file == 0) begin
+      report_error($sformatf("cannot open case file %s", case_path));
+      return;
+    end
+    case_mode = 1;
+    start_up();
+    phase($sformatf("case %s", case_path));
+    line_number = 0;
+    while (!$feof(file)) begin
+      line = "";
+      if ($fgets(line, file) == 0) break;
+      line_number++;
+      position = 0;
+      while (position < line.len() && line[position] != "#") position++;
+      line = line.substr(0, position - 1);
+      command = "";
+      if ($sscanf(line, "%s", command) < 1) continue;
+      if (command == "ring_write") begin
+        if ($sscanf(line, "%s %h %h", command, number[0], number[1]) != 3) report_error($sformatf("case line %0d: %s", line_number, line));
+        wait_inputs_sent();
+        ring_access(1, 16'(number[0]), 32'(number[1]));
+      end else if (command == "ring_read") begin
+        if ($sscanf(line, "%s %h", command, number[0]) != 2) report_error($sformatf("case line %0d: %s", line_number, line));
+        wait_inputs_sent();
+        ring_access(0, 16'(number[0]), 0);
+      end else if (command == "wr") begin
+        if ($sscanf(line, "%s %h %h %h %h %h %h", command, number[0], number[1], number[2], number[3], number[4], number[5]) != 7)
+          report_error($sformatf("case line %0d: %s", line_number, line));
+        request = '0;
+        request.opcode = 4'(number[0]);
+        request.qp = 10'(number[1]);
+        request.wr_id = 32'(number[2]);
+        request.stag = 32'(number[3]);
+        request.tagged_offset = number[4];
+        request.sge_count = 4'(number[5]);
+        count = number[5] > 8 ? 8 : int'(number[5]);
+        for (int k = 0; k < count; k++) begin
+          line = "";
+          if ($fgets(line, file) == 0) report_error($sformatf("case line %0d: missing sge line", line_number));
+          line_number++;
+          if ($sscanf(line, "%s %h %h", command, number[0], number[1]) != 3 || command != "sge")
+            report_error($sformatf("case line %0d: expected an sge line, got %s", line_number, line));
+          request.address[k] = number[0];
+          request.length[k] = 24'(number[1]);
+        end
+        wait_inputs_sent();
+        maker.beats(request, -1, 0, 0, 1, wr_queue);
+        wait_inputs_sent();
+      end else if (command == "rr") begin
+        if ($sscanf(line, "%s %h %h %h %h %h %h", command, number[0], number[1], number[2], number[3], number[4], number[5]) != 7)
+          report_error($sformatf("case line %0d: %s", line_number, line));
+        wait_inputs_sent();
+        rr_queue.push_back(rr_beat_t'{data: {32'(number[5]), number[4], number[3], 32'(number[2]), 32'(number[1]), 22'h0, 10'(number[0])},
+                                      mark: 8'h0});
+        wait_inputs_sent();
+      end else if (command == "idle") begin
+        if ($sscanf(line, "%s %d", command, count) != 2) report_error($sformatf("case line %0d: %s", line_number, line));
+        wait_inputs_sent();
+        wait_cycles(count);
+      end else begin
+        report_error($sformatf("case line %0d: unknown command %s", line_number, command));
+      end
+    end
+    $fclose(file);
+    wait_drained(200000);
+  endtask
+
+  // main
+
+  // Each run is its own process, which keeps the generated code of each small.
+  string test_names [$] = {"workload", "latency", "single_sge", "context", "long_message", "errors",
+                           "reset_core", "reset_ring", "reset_both", "random", "case"};
+  bit run_started = 0;
+  bit run_finished = 0;
+
+  initial begin wait (run_started); if (test_name == "workload") begin run_workload(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "latency") begin run_latency(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "single_sge") begin run_single_sge(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "context") begin run_context(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "long_message") begin run_long_message(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "errors") begin run_errors(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "reset_core") begin run_reset_core(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "reset_ring") begin run_reset_ring(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "reset_both") begin run_reset_both(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "random") begin run_random(); run_finished = 1; end end
+  initial begin wait (run_started); if (test_name == "case") begin run_case(); run_finished = 1; end end
+
+  initial begin : main
+    bit known;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case=%s", case_path));
+    stimulus = new(64'(seed) * 64'd1000003 + 64'(test_name.len()) * 64'd7919 + 64'(test_name[0]));
+    maker = new(stimulus);
+    board = new;
+    foreach (outstanding_qp[qp]) outstanding_qp[qp] = 0;
+    ring_rst_n = 0;
+    ring_in_valid = 0;
+    ring_in_data = 0;
+    $display("[0] %s: seed %0d, core_clk period %0.3f ns", test_name, seed, period_ns);
+    known = 0;
+    foreach (test_names[i])
+      if (test_names[i] == test_name) known = 1;
+    if (!known) begin
+      report_error($sformatf("unknown test %s", test_name));
+      end_run();
+    end
+    run_started = 1;
+    wait (run_finished);
+    if (!finished) begin
+      if (!case_mode) wait_drained();
+      phase($sformatf("%0d descriptors, %0d completions, %0d messages accepted in %0d cycles, at most %0d open outcomes for a QP",
+                      descriptors_total, completions_total, accepted_total, cycle, board.most_worlds));
+      end_run();
+    end
+  end
+
+endmodule
