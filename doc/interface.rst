@@ -361,9 +361,11 @@ A work request is accepted on the edge that transfers its last beat, and a
 read response on the edge that transfers its beat. Acceptance order is the
 order of these edges.
 
-- Messages of one QP are cut in acceptance order. All descriptors of a
-  message leave on one port in segment order, and the descriptors of two
-  messages of one QP never interleave on a port.
+- Messages of one QP on one port are cut in acceptance order. All
+  descriptors of a message leave on one port in segment order, and the
+  descriptors of two messages of one QP never interleave on a port. When the
+  ring moves a QP to the other port, its messages on the two ports may be
+  cut at the same time.
 - When a work request and a read response are accepted on the same edge, the
   order between them is free, for one QP too.
 - Between different QPs, the order of descriptors and completions is free.
@@ -389,7 +391,7 @@ The block holds up to 256 work requests and 128 read responses that are
 accepted and not yet fully cut, and up to 32 accepted messages waiting for
 each descriptor port. When a message can't be stored or queued, ``wr_ready``
 or ``rr_ready`` stays low until there is room. So a port that stays stalled
-stops the other port only after 32 messages wait for it.
+stops the other port only after at least 32 messages wait for it.
 
 Throughput and latency
 ----------------------
