@@ -128,24 +128,41 @@ Each port has a queue of 32 handles: a head register in front of a ring of
 ``msg_port`` is full. A handle carries the slot, the read flag and the QP
 (19 bits), and the port is known from its queue.
 
-A lane holds a QP while it cuts one of the QP's messages, holds one waiting
-behind it, or still holds its last descriptor. Every cycle the dispatcher
-looks for a lane for three candidates: the head of each port, and the handle
-offered on ``msg_*`` when its port's queue is empty. For each candidate it
-takes, in this order:
+A lane holds a QP on a port while it cuts one of the QP's messages, has one
+waiting behind it, or still holds the QP's last descriptor in its descriptor
+register. Every cycle the dispatcher looks for a lane for three candidates:
+the head of each port, and the handle offered on ``msg_*`` when its port's
+queue is empty. For each candidate it takes, in this order:
 
-#. the lane that holds the candidate's QP on the same port, if that lane has
-   fewer than two handles waiting (otherwise the candidate waits),
-#. an idle lane: one that cuts nothing and has nothing waiting, and whose
-   last descriptor, if it still holds one, is for the same port. An empty
-   lane is only taken while the port holds fewer than ``LANES`` - 1 lanes,
-#. a lane of the same port that cuts a message and has nothing waiting.
+#. the lane that holds the candidate's QP on the same port. The candidate
+   queues there if the lane cuts the QP's message and has fewer than two
+   handles waiting, and starts there if the lane cuts nothing. It waits if
+   the lane's queue is full, or if the lane holds only the QP's last
+   descriptor while it cuts a message of another QP.
+#. an idle lane of the port. A lane is idle when it cuts nothing and its
+   descriptor register is empty or holds a descriptor for the same port, or
+   when it builds the last segment of a message for the same port with
+   nothing waiting. An empty lane is only taken while the port holds fewer
+   than ``LANES`` - 1 lanes.
 
-One handle is handed out a cycle. A head goes first, and when both heads can
-go the ports take turns. The offered handle goes only when neither head can,
-and otherwise enters its queue as usual. A lane that can take a handle in
-that cycle loads it directly. Otherwise the handle waits in the lane's
-two-entry queue in the dispatcher.
+A handle never queues behind a message of another QP, so a long message
+holds up its own QP only. The handles waiting in a lane are therefore
+always of the QP that the lane cuts.
+
+One handle is handed out a cycle, and only the oldest handle of a port can
+go. A head goes first, and when both heads can go the ports take turns. The
+offered handle goes only when neither head can, and otherwise enters its
+queue as usual. A lane that can take a handle in that cycle loads it
+directly. Otherwise the handle waits in the lane's two-entry queue in the
+dispatcher.
+
+A lane's last descriptor keeps the lane on its QP and port until the
+arbiter has taken it, as far as that QP is concerned. The QP's next message
+can only go to this lane, and it waits rather than queue behind another QP,
+so it can't overtake the descriptor. Another QP of the same port may start
+in the lane meanwhile, because the descriptor register is emptied in order
+before the lane builds its next descriptor, and the lane stays on the same
+port.
 
 The dispatcher matches on QP and port together. Two messages of one QP whose
 context named different ports at their acceptance can therefore be cut at
@@ -261,7 +278,7 @@ count are read and masked, which costs bank accesses but no time.
 Latency
 ~~~~~~~
 
-The first descriptor of a message reaches its port in ten edges from the
+The first descriptor of a message reaches its port in nine edges from the
 edge of the ``msg_valid`` and ``msg_ready`` handshake, when no other message
 competes for the banks, the WQE store or the port.
 
@@ -287,13 +304,11 @@ competes for the banks, the WQE store or the port.
    * - 7
      - lane descriptor register (phase 3)
    * - 8
-     - arbiter stage register
-   * - 9
-     - port output register, valid
+     - port slot, valid
 
-``desc0_valid`` or ``desc1_valid`` is first sampled high at edge 10. The
+``desc0_valid`` or ``desc1_valid`` is first sampled high at edge 9. The
 intake offers the handle at most 4 edges after it accepts the message, so you
-can expect 14 edges in all, and 15 if the first window loses one cycle to an
+can expect 13 edges in all, and 14 if the first window loses one cycle to an
 intake write.
 
 Descriptor register
@@ -361,31 +376,52 @@ granted to L two cycles before.
 Arbiter
 -------
 
-Each port has a stage register, an output register that drives the port,
-and a skid register. The stage register takes one lane's descriptor a cycle,
-round-robin among the lanes whose descriptor is for the port, whenever the
-skid register is empty. The lanes therefore never see the port's ready in
-the same cycle. When the port stalls, the stage register moves into the skid
-register, and the output register refills from the skid register first. The
-output register keeps its value while no new descriptor is loaded, so the
-port's data holds the last transfer while valid is low.
+Each port has three descriptor slots used in rotation. The head slot is
+offered to the port, the slot behind it takes the next descriptor, and the
+slot before the head keeps the descriptor of the last transfer. While at
+most one slot is full, the port takes one lane's descriptor a cycle,
+round-robin among the lanes whose descriptor is for the port, straight into
+the slot behind the full one. A transfer moves the head pointer on by one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Head slot
+     - Port shows
+   * - full, port enabled
+     - the head slot, ``desc0_valid`` or ``desc1_valid`` high
+   * - empty, or port disabled by reset
+     - the slot before the head, which holds the last transfer
+
+The port's ready only moves the head pointer and clears a valid bit and
+counts a completion. No slot is loaded on it and no lane sees it, so it
+drives a few gates and no clock gate enable. The head pointer has no reset,
+because the data must keep the last transfer through a core reset. Pointer
+code 3 counts as slot 0, so a simulator that starts the pointer unknown or
+at 3 still runs.
 
 When a last descriptor is transferred, its completion (``wr_id``, QP and the
 opcode mapped back from the RDMAP opcode, status 0) enters a two-entry
-completion queue of the port. A last descriptor enters the output register
-only when its completion will find room there. The two ports' completions
-merge onto ``done_valid`` and ``done_data``, and the one offered stays offered
-until ``done_ready`` takes it.
+completion queue of the port. The entry is written from the head slot while
+a last descriptor is offered, and is counted when that descriptor is
+transferred. A lane's last descriptor is taken only when the completions
+owed by the queue and the full slots leave room for its own, and until then
+the port takes the other lanes' descriptors. The two ports' completions
+merge onto ``done_valid`` and ``done_data``, and the one offered stays
+offered until ``done_ready`` takes it.
+
+The completion unit drives ``cpl_*`` from three slots in the same way, filled
+from its 16-entry queue.
 
 Clocks and reset
 ----------------
 
-Every unit runs on ``core_clk``. Each lane and each port stage of the arbiter
+Every unit runs on ``core_clk``. Each lane and each port of the arbiter
 has its own clock gate (``wseg_clock_gate``, test enable ``scan_en``). A lane's
 gate is open while the lane cuts a message, holds a descriptor, has a handle
 waiting or offered, has not yet wrapped its loop to phase 0, or is in reset.
-A port stage's gate is open while it holds a descriptor or a completion, a
-lane offers it a descriptor, or it is in reset.
+A port's gate is open while a slot or its completion queue is full, a lane
+offers it a descriptor, or it is in reset.
 
 The top registers ``core_rst_n`` at the pin (``core_rst_n_q``) and copies it
 into one more register for each unit and each lane. A unit's registers are
@@ -393,7 +429,11 @@ therefore reset two edges after the edge that first samples ``core_rst_n``
 low, and run again two edges after the edge that first samples it high. Two more pin registers,
 one for the west ports and one for the east ports, gate ``wr_ready``,
 ``rr_ready``, ``desc0_valid``, ``desc1_valid`` and ``cpl_valid``, which are low
-from the first edge after the one that samples the reset. The ring node takes
+from the first edge after the one that samples the reset. The east register
+goes into the arbiter and the completion unit, where a transfer is counted
+only while it is high. Their head pointers therefore stop at the first edge
+that samples the reset, after any transfer on that edge, and the ports show
+their last transfer until they are valid again. The ring node takes
 ``core_rst_n_q`` itself.
 
 Queue sizes
@@ -414,8 +454,10 @@ Queue sizes
      - 128, two taken out ahead
    * - Descriptor register per lane
      - 1
-   * - Arbiter per port
-     - stage, skid and output registers
+   * - Descriptor slots per port
+     - 3, one of them holding the last transfer
+   * - Completion slots at ``cpl_*``
+     - 3, one of them holding the last transfer
    * - Completions per port
      - 2
 
@@ -430,7 +472,8 @@ Stalls
    * - ``msg_ready``
      - the handle's port queue holds 32 handles
    * - Head of a port queue
-     - its QP's lane has two handles waiting, or no lane qualifies
+     - its QP's lane has two handles waiting, its QP's last descriptor waits
+       in a lane that cuts another QP, or no lane qualifies
    * - Lane, phase 0
      - the window or the message's fields are missing
    * - Lane, phase 2
@@ -438,10 +481,10 @@ Stalls
    * - Lane read
      - an intake write or another lane takes the bank, the WQE store or the
        read-request bank
-   * - Stage register
-     - the skid register is full
-   * - Output register
-     - the port is not ready, or a last descriptor finds the completion queue
-       full
+   * - Lane descriptor into a port slot
+     - two slots are full, or it is a last descriptor and the completion
+       queue has no room for it
+   * - Head slot
+     - the port is not ready
    * - Completion queue
      - ``done_ready`` is low

@@ -46,8 +46,9 @@ module wseg
   assign scan_out = '0;
 
   // Core reset, registered at the pin and then once more for each unit.
-  // The port gates have pin registers of their own, one for each edge, to
-  // keep the reset tree off the output paths.
+  // The port enables have pin registers of their own, one for each edge,
+  // to keep the reset tree off the port paths. The east one also stops the
+  // descriptor and completion ports from moving on after the reset.
   logic             core_rst_n_q;
   logic             west_enable_q;
   logic             east_enable_q;
@@ -106,7 +107,6 @@ module wseg
   logic                  done_valid;
   logic [63:0]           done_data;
   logic                  done_ready;
-  logic                  cpl_valid_unit;
 
   // Ring to intake
   logic                  core_ready;
@@ -155,10 +155,6 @@ module wseg
   logic [7:0]            bank_we;
   logic [7:0][7:0]       bank_addr;
   sge_t [7:0]            bank_q;
-
-  // Port outputs before the reset gate
-  logic                  desc0_valid_unit;
-  logic                  desc1_valid_unit;
 
   wseg_intake u_intake (
     .clk            (core_clk),
@@ -336,15 +332,16 @@ module wseg
   ) u_arbiter (
     .clk               (core_clk),
     .rst_n             (arbiter_rst_n_q),
+    .port_enable       (east_enable_q),
     .scan_en           (scan_en),
     .lane_desc_valid   (lane_desc_valid),
     .lane_desc_port    (lane_desc_port),
     .lane_desc_segment (lane_desc_segment),
     .lane_desc_pop     (lane_desc_pop),
-    .desc0_valid       (desc0_valid_unit),
+    .desc0_valid       (desc0_valid),
     .desc0_data        (desc0_data),
     .desc0_ready       (desc0_ready),
-    .desc1_valid       (desc1_valid_unit),
+    .desc1_valid       (desc1_valid),
     .desc1_data        (desc1_data),
     .desc1_ready       (desc1_ready),
     .done_valid        (done_valid),
@@ -353,17 +350,18 @@ module wseg
   );
 
   wseg_cpl u_cpl (
-    .clk        (core_clk),
-    .rst_n      (cpl_rst_n_q),
-    .err_valid  (err_valid),
-    .err_data   (err_data),
-    .err_ready  (err_ready),
-    .done_valid (done_valid),
-    .done_data  (done_data),
-    .done_ready (done_ready),
-    .cpl_valid  (cpl_valid_unit),
-    .cpl_data   (cpl_data),
-    .cpl_ready  (cpl_ready)
+    .clk         (core_clk),
+    .rst_n       (cpl_rst_n_q),
+    .port_enable (east_enable_q),
+    .err_valid   (err_valid),
+    .err_data    (err_data),
+    .err_ready   (err_ready),
+    .done_valid  (done_valid),
+    .done_data   (done_data),
+    .done_ready  (done_ready),
+    .cpl_valid   (cpl_valid),
+    .cpl_data    (cpl_data),
+    .cpl_ready   (cpl_ready)
   );
 
   wseg_ring #(
@@ -388,11 +386,8 @@ module wseg
     .ctx_rdata      (ctx_rdata)
   );
 
-  // Hold the ports quiet from the first edge that samples the reset
+  // Hold the input ports from the first edge that samples the reset
   assign wr_ready = intake_wr_ready && west_enable_q;
   assign rr_ready = intake_rr_ready && west_enable_q;
-  assign desc0_valid = desc0_valid_unit && east_enable_q;
-  assign desc1_valid = desc1_valid_unit && east_enable_q;
-  assign cpl_valid = cpl_valid_unit && east_enable_q;
 
 endmodule

@@ -6,6 +6,7 @@ module wseg_arbiter
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_enable,
   input  logic                  scan_en,
 
   // Lane descriptors
@@ -40,50 +41,85 @@ module wseg_arbiter
 
   for (genvar port = 0; port < 2; port++) begin : g_port
     logic [LANES-1:0] request;
-    logic [LANES-1:0] request_high;
+    logic [LANES-1:0] eligible;
+    logic [LANES-1:0] eligible_high;
     logic [LANES-1:0] grant;
     logic [LANES-1:0] priority_q;
-    logic             stage_enable;
+    logic [LANES-1:0] lane_last;
+    logic             gate_enable;
     logic             gated_clk;
-    logic             stage_valid_q;
-    segment_t         stage_q;
-    logic             skid_valid_q;
-    segment_t         skid_q;
-    logic             out_valid_q;
-    segment_t         out_q;
+    segment_t [2:0]   slot_q;
+    logic [2:0]       slot_valid_q;
+    logic [1:0]       head_q;
+    logic [1:0]       head;
+    logic [1:0]       tail;
+    logic [1:0]       shown;
+    logic             room;
+    logic             load;
+    logic             fire;
     logic [1:0]       pending_count_q;
     logic [1:0][44:0] completion_q;
     logic [44:0]      completion_new;
+    logic             completion_write;
     logic             completion_push;
-    logic [1:0]       pending_after;
-    segment_t         chosen;
-    logic             stage_open;
-    logic             fire;
-    logic             source_valid;
-    segment_t         source;
+    logic [2:0]       pending_after;
     logic             completion_free;
-    logic             out_accept;
+    segment_t         chosen;
 
     assign request = lane_desc_valid & (port == 0 ? ~lane_desc_port : lane_desc_port);
 
-    // Clock gate, open while the port stage holds or is offered work
-    assign stage_enable = !rst_n || (|request) || stage_valid_q || skid_valid_q || out_valid_q || pending_count_q != 2'd0;
+    // Clock gate, open while the port holds or is offered work
+    assign gate_enable = !rst_n || (|request) || (|slot_valid_q) || pending_count_q != 2'd0;
 
     wseg_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (stage_enable),
+      .enable      (gate_enable),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
-    // Pick a lane round-robin
-    assign request_high = request & priority_q;
+    // Three slots in rotation: the head is offered to the port, the slot
+    // behind it can be loaded, and the slot before it keeps the last
+    // transfer. The head pointer has no reset, because the port must keep
+    // its last transfer through a core reset. Code 3 counts as slot 0.
+    always_comb begin
+      case (head_q)
+        2'd1: head = 2'd1;
+        2'd2: head = 2'd2;
+        default: head = 2'd0;
+      endcase
+    end
+
+    assign room = !(slot_valid_q[head] && slot_valid_q[slot_after(head)]);
+    assign tail = slot_valid_q[head] ? slot_after(head) : head;
+    assign port_valid[port] = slot_valid_q[head] && port_enable;
+    assign shown = port_valid[port] ? head : slot_before(head);
+    assign fire = port_valid[port] && port_ready[port];
+
+    // A last descriptor is taken only when its completion will find room,
+    // counting the completions that the loaded slots already owe.
+    assign pending_after = 3'(pending_count_q) - 3'(completion_pop[port])
+                         + 3'(slot_valid_q[0] && slot_q[0].last)
+                         + 3'(slot_valid_q[1] && slot_q[1].last)
+                         + 3'(slot_valid_q[2] && slot_q[2].last);
+    assign completion_free = pending_after < 3'd2;
 
     always_comb begin
-      if (|request_high) begin
-        grant = request_high & (~request_high + 1'b1);
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_last[lane] = lane_desc_segment[lane].last;
+      end
+    end
+
+    assign eligible = completion_free ? request : request & ~lane_last;
+
+    // Pick a lane round-robin
+    assign eligible_high = eligible & priority_q;
+
+    always_comb begin
+      if (|eligible_high) begin
+        grant = eligible_high & (~eligible_high + 1'b1);
       end else begin
-        grant = request & (~request + 1'b1);
+        grant = eligible & (~eligible + 1'b1);
       end
     end
 
@@ -96,74 +132,54 @@ module wseg_arbiter
       end
     end
 
-    // The stage register moves on whenever the skid buffer is empty, so the
-    // lanes never wait on the port's ready within a cycle.
-    assign stage_open = !stage_valid_q || !skid_valid_q;
-    assign pop[port] = stage_open ? grant : '0;
+    assign load = room && (|eligible);
+    assign pop[port] = load ? grant : '0;
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
         priority_q <= '0;
-      end else if (stage_open && (|grant)) begin
+      end else if (load) begin
         priority_q <= ~(grant | (grant - 1'b1));
       end
     end
 
-    // Output register and skid buffer
-    assign fire = out_valid_q && port_ready[port];
-    assign source_valid = skid_valid_q || stage_valid_q;
-    assign source = skid_valid_q ? skid_q : stage_q;
-
-    // A last descriptor enters the output register only when its
-    // completion will find room, counting the one that the output register
-    // may already owe.
-    assign pending_after = pending_count_q - 2'(completion_pop[port]) + 2'(out_valid_q && out_q.last);
-    assign completion_free = pending_after != 2'd2;
-    assign out_accept = (!out_valid_q || fire) && (!source.last || completion_free);
+    // Move the head on at a transfer
+    always_ff @(posedge gated_clk) begin
+      head_q <= fire ? slot_after(head) : head;
+    end
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        stage_valid_q <= 1'b0;
-        skid_valid_q <= 1'b0;
-        out_valid_q <= 1'b0;
+        slot_valid_q <= '0;
       end else begin
-        if (stage_open) begin
-          stage_valid_q <= |request;
-        end
-        if (skid_valid_q) begin
-          if (out_accept) begin
-            skid_valid_q <= 1'b0;
+        for (int slot = 0; slot < 3; slot++) begin
+          if (load && tail == 2'(slot)) begin
+            slot_valid_q[slot] <= 1'b1;
+          end else if (fire && head == 2'(slot)) begin
+            slot_valid_q[slot] <= 1'b0;
           end
-        end else if (stage_valid_q && !out_accept) begin
-          skid_valid_q <= 1'b1;
-        end
-        if (out_accept && source_valid) begin
-          out_valid_q <= 1'b1;
-        end else if (fire) begin
-          out_valid_q <= 1'b0;
         end
       end
     end
 
     always_ff @(posedge gated_clk) begin
-      if (stage_open && (|request)) begin
-        stage_q <= chosen;
-      end
-      if (!skid_valid_q && stage_valid_q && !out_accept) begin
-        skid_q <= stage_q;
-      end
-      if (out_accept && source_valid) begin
-        out_q <= source;
+      for (int slot = 0; slot < 3; slot++) begin
+        if (load && tail == 2'(slot)) begin
+          slot_q[slot] <= chosen;
+        end
       end
     end
 
-    // Completions of messages whose last descriptor has left, two deep
-    assign completion_push = fire && out_q.last;
+    // Completions of messages whose last descriptor has left, two deep.
+    // The entry is written while a last descriptor is offered and counted
+    // at its transfer, which keeps the port's ready off the entry enable.
+    assign completion_write = slot_valid_q[head] && slot_q[head].last;
+    assign completion_push = fire && slot_q[head].last;
 
     always_comb begin
-      completion_new[31:0] = out_q.wr_id;
-      completion_new[41:32] = out_q.qp;
-      case (out_q.opcode)
+      completion_new[31:0] = slot_q[head].wr_id;
+      completion_new[41:32] = slot_q[head].qp;
+      case (slot_q[head].opcode)
         RDMAP_SEND: completion_new[44:42] = 3'd0;
         RDMAP_SEND_SE: completion_new[44:42] = 3'd1;
         RDMAP_WRITE: completion_new[44:42] = 3'd2;
@@ -183,13 +199,12 @@ module wseg_arbiter
       if (completion_pop[port]) begin
         completion_q[0] <= completion_q[1];
       end
-      if (completion_push) begin
+      if (completion_write) begin
         completion_q[pending_count_q[0] && !completion_pop[port]] <= completion_new;
       end
     end
 
-    assign port_valid[port] = out_valid_q;
-    assign port_segment[port] = out_q;
+    assign port_segment[port] = slot_q[shown];
     assign pending[port] = pending_count_q != 2'd0;
     assign completion[port] = completion_q[0];
   end

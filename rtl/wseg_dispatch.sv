@@ -92,7 +92,8 @@ module wseg_dispatch
     end
   end
 
-  // Handles waiting in each lane behind the message it cuts
+  // Handles waiting in each lane behind the message it cuts. They are
+  // always of the lane's own QP and port.
   handle_t [LANES-1:0][WAIT_DEPTH-1:0] wait_q;
   logic [LANES-1:0][1:0]               wait_count_q;
   logic [LANES-1:0]                    lane_waiting;
@@ -104,14 +105,8 @@ module wseg_dispatch
     for (int lane = 0; lane < LANES; lane++) begin
       lane_waiting[lane] = wait_count_q[lane] != 2'd0;
       lane_room[lane] = wait_count_q[lane] < 2'(WAIT_DEPTH);
-      lane_busy[lane] = lane_active[lane] || lane_desc_valid[lane] || lane_waiting[lane];
-      if (lane_active[lane]) begin
-        lane_port[lane] = lane_active_port[lane];
-      end else if (lane_desc_valid[lane]) begin
-        lane_port[lane] = lane_desc_port[lane];
-      end else begin
-        lane_port[lane] = wait_q[lane][0].port;
-      end
+      lane_busy[lane] = lane_active[lane] || lane_desc_valid[lane];
+      lane_port[lane] = lane_active[lane] ? lane_active_port[lane] : lane_desc_port[lane];
     end
   end
 
@@ -144,45 +139,44 @@ module wseg_dispatch
   end
 
   for (genvar index = 0; index < 3; index++) begin : g_choice
+    logic [LANES-1:0] cuts;
+    logic [LANES-1:0] holds;
     logic [LANES-1:0] match;
+    logic [LANES-1:0] match_open;
     logic [LANES-1:0] idle_here;
-    logic [LANES-1:0] queue_here;
     logic             port;
 
     assign port = candidate_port[index];
 
-    // A lane holds a QP while it cuts or queues one of its messages, or
-    // still holds its descriptor, so that messages of one QP stay in order.
+    // A lane holds a QP while it cuts one of its messages or still holds
+    // its last descriptor, so that messages of one QP stay in order.
     always_comb begin
       for (int lane = 0; lane < LANES; lane++) begin
-        match[lane] = (lane_active[lane] && lane_active_port[lane] == port && lane_active_qp[lane] == candidate[index].qp)
-                   || (lane_desc_valid[lane] && lane_desc_port[lane] == port && lane_desc_qp[lane] == candidate[index].qp);
-        for (int entry = 0; entry < WAIT_DEPTH; entry++) begin
-          if (2'(entry) < wait_count_q[lane] && wait_q[lane][entry].port == port && wait_q[lane][entry].qp == candidate[index].qp) begin
-            match[lane] = 1'b1;
-          end
-        end
-        if (lane_desc_valid[lane]) begin
-          idle_here[lane] = !lane_active[lane] && !lane_waiting[lane] && lane_desc_port[lane] == port;
+        cuts[lane] = lane_active[lane] && lane_active_port[lane] == port && lane_active_qp[lane] == candidate[index].qp;
+        holds[lane] = lane_desc_valid[lane] && lane_desc_port[lane] == port && lane_desc_qp[lane] == candidate[index].qp;
+        if (lane_active[lane]) begin
+          idle_here[lane] = lane_take_ready[lane] && !lane_waiting[lane] && lane_active_port[lane] == port;
+        end else if (lane_desc_valid[lane]) begin
+          idle_here[lane] = lane_desc_port[lane] == port;
         end else begin
-          idle_here[lane] = !lane_active[lane] && !lane_waiting[lane] && !at_limit[port];
+          idle_here[lane] = !at_limit[port];
         end
-        queue_here[lane] = lane_active[lane] && lane_active_port[lane] == port && !lane_waiting[lane];
       end
     end
 
-    // Prefer the QP's own lane, then an idle lane, then a lane of this port
-    // with nothing queued
+    // Queue only behind the QP's own message. A lane that cuts another QP
+    // but still holds this QP's last descriptor makes the candidate wait
+    // until the arbiter has taken that descriptor.
+    assign match = cuts | holds;
+    assign match_open = (cuts & lane_room) | (holds & ~lane_active);
+
     always_comb begin
       if (|match) begin
         target[index] = match;
-        can_go[index] = candidate_valid[index] && (|(match & lane_room));
-      end else if (|idle_here) begin
-        target[index] = idle_here & (~idle_here + 1'b1);
-        can_go[index] = candidate_valid[index];
+        can_go[index] = candidate_valid[index] && (|match_open);
       end else begin
-        target[index] = queue_here & (~queue_here + 1'b1);
-        can_go[index] = candidate_valid[index] && (|queue_here);
+        target[index] = idle_here & (~idle_here + 1'b1);
+        can_go[index] = candidate_valid[index] && (|idle_here);
       end
     end
   end
