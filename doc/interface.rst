@@ -85,7 +85,9 @@ on nothing combinational from the same interface's valid.
      - scan shift enable and chains (chain 16 on ``ring_clk``)
 
 While ``desc0_valid``, ``desc1_valid`` or ``cpl_valid`` is low, the port's data
-keeps the value of its last transfer (it is undefined before the first).
+does not change from one cycle to the next. In normal operation it keeps the
+last transferred word. After a core reset has dropped valid it may hold a word
+that was never transferred, and it is undefined before the first valid.
 ``ring_out_data`` is 0 while ``ring_out_valid`` is low.
 
 ``scan_en`` must be low in functional operation. In the RTL, ``scan_out`` is
