@@ -120,3 +120,18 @@ A finding whose cover has not yet run is marked as open.
      - The intake refuses a zero-length SGE with ``BAD_SGE_LENGTH``. A
        zero-length message carries no SGE.
      - Testbench run ``errors``
+   * - M1
+     - A message waited for port 0, the ring moved its QP to port 1, and the
+       next message of the QP left on ``desc1`` first. Holding it back would
+       let a stalled port stop the other one.
+     - medium
+     - Order is kept per QP and port. A QP moved to the other port may be cut
+       on both ports at once.
+     - Murphi model of message ordering, ``model_port_move_order`` case
+   * - M2
+     - After a port move, a port-0 message queued behind a port-1 message in
+       one lane, so port 0 held two lanes and could not leave while port 1
+       stalled.
+     - high
+     - The dispatcher matches a lane by QP and port.
+     - Murphi model of message ordering, ``model_lane_two_ports`` case
