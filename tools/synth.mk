@@ -14,7 +14,18 @@ SYN_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SE
 .PHONY: synth
 synth: $(SYN_DIR)/wseg.synth.v
 
-$(SYN_DIR)/wseg.synth.v: $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl constraints/wseg_func.sdc constraints/wseg_common.tcl
+SYN_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/synth.mk constraints/wseg_func.sdc constraints/wseg_common.tcl
+
+# Stamp the inputs by content, so that dates alone never redo synthesis
+$(SYN_DIR)/synth.inputs: FORCE
+	@mkdir -p $(SYN_DIR)
+	@{ echo "lanes $(LANES) threads $(SYN_THREADS)"; sha256sum $(sort $(SYN_INPUTS)); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "synth: inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(SYN_DIR)/wseg.synth.v: $(SYN_DIR)/synth.inputs
 	mkdir -p $(SYN_DIR)
 	@echo "synth: LANES=$(LANES), $(SYN_THREADS) threads, log in $(SYN_DIR)/synth.log"
 	SYN_DIR=$(SYN_DIR) WSEG_LANES=$(LANES) SYN_THREADS=$(SYN_THREADS) gatesyn tools/synth.tcl $(RTL_FILES) \
