@@ -43,5 +43,8 @@ tee -file $report -append {report_design_area}
 tee -file $report -append {report_checks -path_delay max -group_path_count 1 -format end}
 tee -file $report -append {report_checks -path_delay max -sort_by_slack -fields {slew cap fanout}}
 
+# Report unconstrained endpoints and other constraint faults
+tee -file $pnr_dir/reports/place_checks.rpt {check_setup -verbose}
+
 write_db $pnr_dir/wseg.place.odb
 write_def $pnr_dir/wseg.place.def

@@ -1,0 +1,61 @@
+# Wainwright-SEG build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+PYTHON ?= python3
+SIGNOFF_CONFIG = signoff/wseg.toml
+PLACED_DEF = build/pnr/wseg.place.def
+
+include tools/synth.mk
+include model/refcheck.mk
+include murphi/model.mk
+
+.PHONY: help ci bench unit-tests layout flow-check place-check early
+
+help:
+	@echo "make ci          what CI runs: bench and mutants, model tests, layout, flow, floorplan and early checks"
+	@echo "make bench       sign-off lock, design, bench, coverage and mutants"
+	@echo "make synth       synthesis into build/syn"
+	@echo "make eqcheck     equivalence of the synthesized netlist with the RTL"
+	@echo "make layout      floorplan, placement, global route and picture into build/pnr"
+	@echo "make early       early sign-off on the placed DEF"
+	@echo "make refcheck    testbench against the reference model on tests/cases"
+	@echo "make model       Murphi models of ordering and the context pipeline (outside CI)"
+
+# Testbench, coverage and mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff-bench
+
+# Reference model unit tests
+unit-tests: refmodel-test
+
+# Layout through global route
+layout: synth
+	$(MAKE) -f flow/flow.mk groute picture
+
+# Flow reports against the pending list
+flow-check: layout
+	$(PYTHON) scripts/check_flow.py --reports build/pnr/reports --pending signoff/pending
+
+# Floorplan targets on the placed design
+place-check: layout
+	$(MAKE) -f flow/flow.mk check
+
+# Constraints and taps on the placed design
+early: layout
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
+
+ci:
+	@echo "ci: bench, coverage and mutants"
+	$(MAKE) bench
+	@echo "ci: reference model unit tests"
+	$(MAKE) unit-tests
+	@echo "ci: synthesis and equivalence"
+	$(MAKE) eqcheck
+	@echo "ci: layout at full size"
+	$(MAKE) layout
+	$(MAKE) flow-check
+	$(MAKE) place-check
+	@echo "ci: early sign-off on the placed design"
+	$(MAKE) early
+	@echo "ci: done"
