@@ -339,7 +339,8 @@ module wseg_tb;
   bit        out_valid_previous [3] = '{0, 0, 0};
   bit        out_ready_previous [3] = '{0, 0, 0};
   bit [511:0] out_data_previous [3];
-  bit        out_transferred_once [3] = '{0, 0, 0};
+  bit        out_valid_seen [3] = '{0, 0, 0};
+  bit        out_normal [3] = '{0, 0, 0};
   bit [511:0] out_last_transfer [3];
   bit        hold_reported [3] = '{0, 0, 0};
   longint    valid_since [3] = '{0, 0, 0};
@@ -374,6 +375,15 @@ module wseg_tb;
   int        watched_segments = 0;
   longint    wr_ready_low_run = 0;
   longint    wr_ready_low_worst = 0;
+
+  // outputs by wr_id, for the directed checks
+  int        id_descriptors [bit [31:0]];
+  bit [1:0]  id_ports [bit [31:0]];
+  bit [511:0] id_first_descriptor [bit [31:0]];
+  longint    id_last_descriptor_cycle [bit [31:0]];
+  int        id_completions [bit [31:0]];
+  bit [63:0] id_completion [bit [31:0]];
+  longint    id_completion_cycle [bit [31:0]];
 
   function automatic message_t blank_message();
     message_t m;
@@ -498,10 +508,20 @@ module wseg_tb;
     int serial;
     bit first;
     int latency;
+    bit [31:0] id;
     if (case_mode) $display("DESC %0d %h", port, data);
     descriptors_total++;
     descriptors_port[port]++;
     last_output_cycle = cycle;
+    id = data[191:160];
+    if (!id_descriptors.exists(id)) begin
+      id_descriptors[id] = 0;
+      id_ports[id] = 0;
+      id_first_descriptor[id] = data;
+    end
+    id_descriptors[id]++;
+    id_ports[id][port] = 1;
+    id_last_descriptor_cycle[id] = cycle;
     serial = board.take_descriptor(port, data, cycle, first);
     if (serial < 0) begin
       report_error($sformatf("desc%0d: unexpected descriptor %s%s", port, describe_descriptor(data), board.complaint));
@@ -530,10 +550,16 @@ module wseg_tb;
 
   function automatic void output_completion(bit [63:0] data);
     int qp;
+    bit [31:0] id;
     if (case_mode) $display("CPL %h", data);
     completions_total++;
     last_output_cycle = cycle;
     qp = data[41:32];
+    id = data[31:0];
+    if (!id_completions.exists(id)) id_completions[id] = 0;
+    id_completions[id]++;
+    id_completion[id] = data;
+    id_completion_cycle[id] = cycle;
     if (!board.take_completion(data, cycle)) begin
       report_error($sformatf("cpl: unexpected completion %s%s", describe_completion(data), board.complaint));
       return;
@@ -547,11 +573,21 @@ module wseg_tb;
       if (!valid) report_error($sformatf("%s_valid dropped before its transfer", name));
       else if (data != out_data_previous[index]) report_error($sformatf("%s_data changed while waiting for ready", name));
     end
-    if (!valid && out_transferred_once[index] && data != out_last_transfer[index] && !hold_reported[index]) begin
-      report_error($sformatf("%s_data changed from its last transfer %h to %h while valid is low%s", name,
-                             out_last_transfer[index], data, cycle - last_e0_cycle < 400 ? $sformatf(", %0d cycles after a core reset", cycle - last_e0_cycle) : ""));
-      hold_reported[index] = 1;
+
+    // Check that data holds while valid stays low. It keeps the last transfer only
+    // until a core reset, which may leave an untransferred word in place.
+    if (!valid && out_valid_seen[index] && !hold_reported[index]) begin
+      if (!out_valid_previous[index] && data != out_data_previous[index]) begin
+        report_error($sformatf("%s_data changed from %h to %h while valid is low, ready %0d on the cycle before%s", name,
+                               out_data_previous[index], data, out_ready_previous[index],
+                               last_e0_cycle >= 0 && cycle - last_e0_cycle < 400 ? $sformatf(", %0d cycles after a core reset", cycle - last_e0_cycle) : ""));
+        hold_reported[index] = 1;
+      end else if (out_normal[index] && data != out_last_transfer[index]) begin
+        report_error($sformatf("%s_data %h while valid is low is not its last transfer %h", name, data, out_last_transfer[index]));
+        hold_reported[index] = 1;
+      end
     end
+
     if (valid && !(out_valid_previous[index] && !out_ready_previous[index])) valid_since[index] = cycle;
   endfunction
 
@@ -629,9 +665,10 @@ module wseg_tb;
       for (int k = 0; k < 3; k++) begin
         if (valid[k] && ready[k] && core_judged) begin
           hold_reported[k] = 0;
-          out_transferred_once[k] = 1;
+          out_normal[k] = 1;
           out_last_transfer[k] = data[k];
         end
+        if (valid[k] && core_judged) out_valid_seen[k] = 1;
         out_valid_previous[k] = valid[k];
         out_ready_previous[k] = ready[k];
         out_data_previous[k] = data[k];
@@ -669,6 +706,7 @@ module wseg_tb;
           foreach (outstanding_qp[q]) outstanding_qp[q] = 0;
         end
         intake_state = 0;
+        out_normal = '{0, 0, 0};
         core_hold = 1;
         core_released = 0;
         wr_risen = 0;
@@ -874,6 +912,7 @@ module wseg_tb;
   bit [1:0]  ring_status;
   bit [31:0] ring_data;
   bit        ring_answered;
+  longint    ring_request_ps;
 
   // Ring accesses run in one process; the callers wait on it.
   bit        ring_job_go = 0;
@@ -931,6 +970,7 @@ module wseg_tb;
     ring_lost = 0;
     ring_print = case_mode && !quiet;
     start = now_ps() + RING_HALF_PS;
+    ring_request_ps = start;
     if (context_access && !refused) begin
       if (write) board.begin_write(qp, word, value, start);
       else board.begin_read(qp, word, start);
@@ -1259,6 +1299,73 @@ module wseg_tb;
     core_job(2, limit);
   endtask
 
+  // directed checks
+
+  function automatic int descriptors_of(bit [31:0] id);
+    return id_descriptors.exists(id) ? id_descriptors[id] : 0;
+  endfunction
+
+  function automatic int completions_of(bit [31:0] id);
+    return id_completions.exists(id) ? id_completions[id] : 0;
+  endfunction
+
+  function automatic int segments_of(longint bytes, int mulpdu, bit is_tagged);
+    longint room;
+    room = longint'(mulpdu - (is_tagged ? 14 : 18));
+    return bytes == 0 ? 1 : int'((bytes + room - 1) / room);
+  endfunction
+
+  function automatic rr_beat_t last_rr();
+    return rr_queue[rr_queue.size() - 1];
+  endfunction
+
+  // Expect one completion with the status and no descriptor.
+  task automatic expect_refused(string name, bit [31:0] id, int qp, int opcode, int status);
+    bit [63:0] word;
+    word = {14'h0, 4'(status), 4'(opcode), 10'(qp), id};
+    if (descriptors_of(id) != 0)
+      report_error($sformatf("%s: %0d descriptors sent, expected none", name, descriptors_of(id)));
+    if (completions_of(id) != 1)
+      report_error($sformatf("%s: %0d completions, expected one with status %0d", name, completions_of(id), status));
+    else if (id_completion[id] != word)
+      report_error($sformatf("%s: completion %s, expected %s", name, describe_completion(id_completion[id]), describe_completion(word)));
+    else
+      phase($sformatf("%s: one completion with status %0d and no descriptor", name, status));
+  endtask
+
+  // Expect every segment on one port, then one completion with status 0.
+  task automatic expect_delivered(string name, bit [31:0] id, int port, int segments);
+    bit good;
+    bit [1:0] ports;
+    good = 1;
+    ports = descriptors_of(id) > 0 ? id_ports[id] : 2'b00;
+    if (descriptors_of(id) != segments || ports != 2'(1 << port)) begin
+      report_error($sformatf("%s: %0d descriptors on ports %b, expected %0d on desc%0d", name, descriptors_of(id),
+                             ports, segments, port));
+      good = 0;
+    end
+    if (completions_of(id) != 1 || id_completion[id][49:46] != 0) begin
+      report_error($sformatf("%s: %0d completions, expected one with status 0%s", name, completions_of(id),
+                             completions_of(id) > 0 ? {", got ", describe_completion(id_completion[id])} : ""));
+      good = 0;
+    end else if (descriptors_of(id) > 0 && id_completion_cycle[id] <= id_last_descriptor_cycle[id]) begin
+      report_error($sformatf("%s: completion on cycle %0d, not after the last descriptor on cycle %0d", name,
+                             id_completion_cycle[id], id_last_descriptor_cycle[id]));
+      good = 0;
+    end
+    if (good) phase($sformatf("%s: %0d descriptors on desc%0d, then its completion", name, segments, port));
+  endtask
+
+  // Expect the read response's STag, tagged offset and address in its first descriptor.
+  task automatic expect_read_fields(string name, rr_beat_t beat);
+    bit [511:0] word;
+    if (descriptors_of(beat.data[63:32]) == 0) return;
+    word = id_first_descriptor[beat.data[63:32]];
+    if (word[95:64] != beat.data[95:64] || word[159:96] != beat.data[159:96] || word[255:192] != beat.data[223:160])
+      report_error($sformatf("%s: first descriptor %s does not carry STag %h, tagged offset %h and address %h", name,
+                             describe_descriptor(word), beat.data[95:64], beat.data[159:96], beat.data[223:160]));
+  endtask
+
   task automatic read_id_status();
     ring_access(0, 16'h0000, 0, 1);
     ring_access(0, 16'h0001, 0, 1);
@@ -1434,6 +1541,11 @@ module wseg_tb;
     int qps [$];
     int bank [$];
     bit [31:0] value;
+    request_t first_send;
+    request_t second_send;
+    request_t long_write;
+    rr_beat_t moved_read;
+    int waited;
     start_up();
     qps = {0, 4, 8, 1, 5, 12};
     enable_qps(qps, 1448);
@@ -1502,6 +1614,56 @@ module wseg_tb;
     wait_drained();
     phase($sformatf("%0d edges took a work request and a read response of one QP", same_edge_pairs));
     foreach (qps[i]) context_read(qps[i], 1);
+
+    phase("QP 5 moved from stalled desc0 to desc1 between two sends");
+    configure_qp(5, 1, 0, 1448);
+    ready_mode[0] = 2;
+    first_send = make_request(0, 5, 1, 256);
+    push_request(first_send);
+    wait_inputs_sent();
+    configure_qp(5, 1, 1, 1448);
+    second_send = make_request(0, 5, 1, 256);
+    push_request(second_send);
+    wait_cycles(200);
+    expect_delivered("second send on desc1 while desc0 is stalled", second_send.wr_id, 1, 1);
+    ready_mode[0] = 0;
+    wait_drained();
+    expect_delivered("first send on desc0 once desc0_ready is high", first_send.wr_id, 0, 1);
+    if (descriptors_of(first_send.wr_id) > 0 && descriptors_of(second_send.wr_id) > 0) begin
+      if (id_first_descriptor[second_send.wr_id][127:96] != id_first_descriptor[first_send.wr_id][127:96] + 32'd1)
+        report_error($sformatf("the send after the port move carries MSN %h, the one before it %h",
+                               id_first_descriptor[second_send.wr_id][127:96], id_first_descriptor[first_send.wr_id][127:96]));
+      else
+        phase($sformatf("the sends carry MSN %0d and %0d", id_first_descriptor[first_send.wr_id][127:96],
+                        id_first_descriptor[second_send.wr_id][127:96]));
+    end
+
+    phase("QP 2 moved to desc1 behind a long write of QP 3, then desc1 stalled on a read response");
+    configure_qp(2, 1, 0, 1448);
+    configure_qp(3, 1, 0, 1448);
+    long_write = make_request(2, 3, 8, 32768);
+    for (int k = 0; k < 8; k++) long_write.length[k] = 24'd4096;
+    push_request(long_write);
+    second_send = make_request(0, 2, 1, 4096);
+    push_request(second_send);
+    wait_inputs_sent();
+    configure_qp(2, 1, 1, 1448);
+    ready_mode[1] = 2;
+    push_rr(2, 4096);
+    moved_read = last_rr();
+    waited = 0;
+    while (!(desc1_valid && desc1_data[191:160] == moved_read.data[63:32]) && waited < 500) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 500) report_error("the read response of QP 2 never became valid on desc1");
+    wait_cycles(2000);
+    expect_delivered("RDMA write of QP 3 while desc1 is stalled", long_write.wr_id, 0, segments_of(32768, 1448, 1));
+    expect_delivered("send of QP 2 while desc1 is stalled", second_send.wr_id, 0, segments_of(4096, 1448, 0));
+    ready_mode[1] = 0;
+    wait_drained();
+    expect_delivered("read response of QP 2 once desc1_ready is high", moved_read.data[63:32], 1, segments_of(4096, 1448, 1));
+    expect_read_fields("read response of QP 2", moved_read);
   endtask
 
   task automatic run_long_message();
@@ -1515,6 +1677,8 @@ module wseg_tb;
     longint count_start;
     longint cycle_start;
     int waited;
+    rr_beat_t stalled_read;
+    rr_beat_t free_read;
     start_up();
     for (int qp = 0; qp < 16; qp++) qps.push_back(qp);
     enable_qps(qps, 1448);
@@ -1606,10 +1770,40 @@ module wseg_tb;
     ready_mode[0] = 0;
     ready_mode[1] = 0;
     wait_drained();
+
+    // Give port 0 one long write more than the LANES - 1 lanes it may hold.
+    phase($sformatf("desc0 stalled with %0d long writes for port 0, then a read response for each port", lanes));
+    for (int i = 0; i < lanes; i++) configure_qp(100 + i, 1, 0, 1448);
+    configure_qp(200, 1, 0, 1448);
+    configure_qp(201, 1, 1, 1448);
+    ready_mode[0] = 2;
+    for (int i = 0; i < lanes; i++) push_request(make_request(2, 100 + i, 8, 32768));
+    wait_inputs_sent();
+    wait_cycles(200);
+    push_rr(200, 5000);
+    stalled_read = last_rr();
+    wait_inputs_sent();
+    push_rr(201, 5000);
+    free_read = last_rr();
+    wait_inputs_sent();
+    waited = 0;
+    while (completions_of(free_read.data[63:32]) == 0 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    expect_delivered("port-1 read response while desc0 is stalled", free_read.data[63:32], 1, segments_of(5000, 1448, 1));
+    expect_read_fields("port-1 read response", free_read);
+    ready_mode[0] = 0;
+    wait_drained();
+    expect_delivered("port-0 read response once desc0_ready returns", stalled_read.data[63:32], 0, segments_of(5000, 1448, 1));
+    expect_read_fields("port-0 read response", stalled_read);
   endtask
 
   task automatic run_errors();
     request_t request;
+    request_t in_flight;
+    rr_beat_t early_read;
+    rr_beat_t late_read;
     start_up();
     configure_qp(1, 1, 1, 1448);
     configure_qp(7, 1, 0, 1448);
@@ -1668,6 +1862,14 @@ module wseg_tb;
     push_request(request);
     wait_drained();
 
+    phase("four zero-length SGEs ahead of one of 100 bytes");
+    request = make_request(0, 1, 5, 100);
+    for (int k = 0; k < 4; k++) request.length[k] = 0;
+    request.length[4] = 100;
+    push_request(request);
+    wait_drained();
+    expect_refused("send with SGE lengths 0, 0, 0, 0 and 100", request.wr_id, 1, 0, 4);
+
     phase("disabled QP");
     push_request(make_request(0, 6, 2, 300));
     push_request(make_request(2, 6, 0, 0));
@@ -1682,6 +1884,29 @@ module wseg_tb;
     push_request(make_request(1, 6, 11, 300));
     push_rr(1, 0);
     wait_drained();
+
+    // Stall desc0 so that QP 7 still has messages being cut when the ring disables it.
+    phase("late read response after the ring disables QP 7 during traffic");
+    ready_mode[0] = 2;
+    in_flight = make_request(0, 7, 3, 6000);
+    push_request(in_flight);
+    push_rr(7, 3000);
+    early_read = last_rr();
+    for (int i = 0; i < 6; i++) push_request(make_request(i % 3, i % 2 ? 1 : 3, 2, 4000));
+    push_rr(3, 2000);
+    wait_inputs_sent();
+    configure_qp(7, 0, 0, 1448);
+    push_rr(7, 3000);
+    late_read = last_rr();
+    for (int i = 0; i < 4; i++) push_request(make_request(i % 3, i % 2 ? 1 : 3, 2, 4000));
+    wait_inputs_sent();
+    wait_cycles(100);
+    ready_mode[0] = 0;
+    wait_drained();
+    expect_delivered("send accepted before the disable", in_flight.wr_id, 0, segments_of(6000, 1448, 0));
+    expect_delivered("read response accepted before the disable", early_read.data[63:32], 0, segments_of(3000, 1448, 1));
+    expect_refused("read response accepted after the disable", late_read.data[63:32], 7, 4, 5);
+    configure_qp(7, 1, 0, 1448);
 
     phase("errors between good messages");
     traffic_qps = {1, 7, 2, 3, 6};
@@ -1815,6 +2040,10 @@ module wseg_tb;
     int kinds [$];
     int some [$];
     bit responded_first;
+    rr_beat_t early_read;
+    rr_beat_t late_read;
+    bit [31:0] value;
+    longint clear_end_ps;
     start_up(16, 4);
     reset_qps = {0, 1, 2, 3, 4, 5, 6, 7};
     reconfigure();
@@ -1965,6 +2194,47 @@ module wseg_tb;
       generating = 0;
       wait_drained();
     end
+
+    phase("read responses for QP 7 during and after the context clear");
+    set_ready_all(0);
+    core_reset(16);
+    wait_cycles(2);
+    push_rr(7, 700);
+    early_read = last_rr();
+    wait_core_ready();
+    push_rr(7, 3000);
+    late_read = last_rr();
+    wait_drained();
+    expect_refused("read response waiting through the clear", early_read.data[63:32], 7, 4, 5);
+    expect_refused("read response after the clear", late_read.data[63:32], 7, 4, 5);
+
+    // Use QP 1023 because the clear reaches it last.
+    phase("ring write enabling QP 1023 right after the core reset releases");
+    core_reset(40);
+    while (!core_rst_n) @(posedge core_clk);
+    value = {16'd200, 14'h2a5a, 1'b1, 1'b1};
+    context_write(1023, 0, value);
+    clear_end_ps = not_ready_end[not_ready_end.size() - 1];
+    if (!ring_answered || ring_status != 0 || ring_data != value)
+      report_error($sformatf("write of QP 1023 word 0 during the clear: answered %0d status %0d data %h, expected status 0 data %h",
+                             ring_answered, ring_status, ring_data, value));
+    else if (clear_end_ps < 0 || ring_response_ps < clear_end_ps)
+      report_error("write of QP 1023 word 0 answered before the context clear ended");
+    else if (ring_request_ps >= clear_end_ps)
+      report_error("bench: the write to QP 1023 reached the ring after the context clear had ended");
+    else
+      phase($sformatf("write held for %0.1f ns and answered with status 0 after the clear",
+                      real'(ring_response_ps - ring_request_ps) / 1000.0));
+    context_read(1023, 0);
+    if (!ring_answered || ring_status != 0 || ring_data != value)
+      report_error($sformatf("read-back of QP 1023 word 0 gave status %0d data %h, expected %h", ring_status, ring_data, value));
+    request = make_request(0, 1023, 2, 1000);
+    push_request(request);
+    wait_drained();
+    expect_delivered("send to QP 1023 at MULPDU 200", request.wr_id, 1, segments_of(1000, 200, 0));
+    context_read(1023, 1);
+    if (!ring_answered || ring_status != 0 || ring_data != 1)
+      report_error($sformatf("next MSN of QP 1023 after one send reads %h, expected 1", ring_data));
   endtask
 
   task automatic run_reset_ring();
