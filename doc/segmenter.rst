@@ -304,7 +304,7 @@ competes for the banks, the WQE store or the port.
    * - 7
      - lane descriptor register (phase 3)
    * - 8
-     - port slot, valid
+     - port output register, valid
 
 ``desc0_valid`` or ``desc1_valid`` is first sampled high at edge 9. The
 intake offers the handle at most 4 edges after it accepts the message, so you
@@ -316,8 +316,9 @@ Descriptor register
 
 The lane holds its descriptor without the bits that are always zero (487
 bits, ``segment_t``). The arbiter places it in the 512-bit word at the port.
-The tagged flag follows from the RDMAP opcode, and every length fits 14
-bits, because no ULPDU exceeds the largest MULPDU.
+The tagged flag follows from the RDMAP opcode and is decoded as the port's
+output register is loaded. Every length fits 14 bits, because no ULPDU
+exceeds the largest MULPDU.
 
 .. list-table:: ``segment_t``
    :header-rows: 1
@@ -376,42 +377,73 @@ granted to L two cycles before.
 Arbiter
 -------
 
-Each port has three descriptor slots used in rotation. The head slot is
-offered to the port, the slot behind it takes the next descriptor, and the
-slot before the head keeps the descriptor of the last transfer. While at
-most one slot is full, the port takes one lane's descriptor a cycle,
-round-robin among the lanes whose descriptor is for the port, straight into
-the slot behind the full one. A transfer moves the head pointer on by one.
+Each port has an output register and a skid register of one descriptor
+each. The output register drives ``desc0_data`` or ``desc1_data`` with no logic
+in between, apart from the bits that are always zero. Its valid bit, ANDed
+with the east port enable (see `Clocks and reset`_), drives ``desc0_valid`` or
+``desc1_valid``.
+
+While the skid register is empty, the port takes one lane's descriptor a
+cycle, round-robin among the lanes whose descriptor is for the port. The
+descriptor goes straight into the output register if that register is empty
+or transferring, and into the skid register otherwise. A full skid register
+stops the lanes and is emptied into the output register first, so the port
+sustains one descriptor a cycle.
 
 .. list-table::
    :header-rows: 1
 
-   * - Head slot
-     - Port shows
-   * - full, port enabled
-     - the head slot, ``desc0_valid`` or ``desc1_valid`` high
-   * - empty, or port disabled by reset
-     - the slot before the head, which holds the last transfer
+   * - Output register
+     - Skid register
+     - Lane descriptor taken
+     - Output register loaded from
+   * - empty or transferring
+     - empty
+     - yes
+     - the lane
+   * - full, not ready
+     - empty
+     - yes, into the skid register
+     - (holds)
+   * - empty or transferring
+     - full
+     - no
+     - the skid register
+   * - full, not ready
+     - full
+     - no
+     - (holds)
 
-The port's ready only moves the head pointer and clears a valid bit and
-counts a completion. No slot is loaded on it and no lane sees it, so it
-drives a few gates and no clock gate enable. The head pointer has no reset,
-because the data must keep the last transfer through a core reset. Pointer
-code 3 counts as slot 0, so a simulator that starts the pointer unknown or
-at 3 still runs.
+The lanes are popped on the skid register's valid bit alone, so the port's
+ready never reaches a lane. The skid register copies every descriptor taken
+while it is empty, and the copy only counts when the output register could
+not take the descriptor. Its enable therefore does not depend on ready
+either. The port's ready reaches only the output register's enable, two valid
+bits and the completion count.
+
+Every load of the output register is gated with ``core_rst_n`` straight from
+the pin. The registered port enable only falls after the edge that first
+samples the reset, and a descriptor loaded on that edge would change the
+data while valid is low. With the pin in the gate, the output register holds
+from that edge on, until the port is valid again. The data therefore does
+not change while valid is low. In normal operation it is the last
+transferred descriptor, and after a core reset it can be a descriptor that
+was offered and not taken. The port enable still gates valid and the
+transfer count.
 
 When a last descriptor is transferred, its completion (``wr_id``, QP and the
 opcode mapped back from the RDMAP opcode, status 0) enters a two-entry
-completion queue of the port. The entry is written from the head slot while
-a last descriptor is offered, and is counted when that descriptor is
-transferred. A lane's last descriptor is taken only when the completions
-owed by the queue and the full slots leave room for its own, and until then
-the port takes the other lanes' descriptors. The two ports' completions
+completion queue of the port. The entry is written from the output register
+while a last descriptor is offered, and is counted when that descriptor is
+transferred, which keeps ready off the entry's enable. A lane's last
+descriptor is taken only when the completions owed by the queue, the output
+register and the skid register leave room for its own. Until then the port
+takes the other lanes' descriptors. The two ports' completions
 merge onto ``done_valid`` and ``done_data``, and the one offered stays
 offered until ``done_ready`` takes it.
 
-The completion unit drives ``cpl_*`` from three slots in the same way, filled
-from its 16-entry queue.
+The completion unit drives ``cpl_*`` from an output register in the same way,
+filled from its 16-entry queue.
 
 Clocks and reset
 ----------------
@@ -420,20 +452,19 @@ Every unit runs on ``core_clk``. Each lane and each port of the arbiter
 has its own clock gate (``wseg_clock_gate``, test enable ``scan_en``). A lane's
 gate is open while the lane cuts a message, holds a descriptor, has a handle
 waiting or offered, has not yet wrapped its loop to phase 0, or is in reset.
-A port's gate is open while a slot or its completion queue is full, a lane
-offers it a descriptor, or it is in reset.
+A port's gate is open while its output or skid register or its completion
+queue is full, a lane offers it a descriptor, or it is in reset.
 
 The top registers ``core_rst_n`` at the pin (``core_rst_n_q``) and copies it
 into one more register for each unit and each lane. A unit's registers are
 therefore reset two edges after the edge that first samples ``core_rst_n``
-low, and run again two edges after the edge that first samples it high. Two more pin registers,
-one for the west ports and one for the east ports, gate ``wr_ready``,
-``rr_ready``, ``desc0_valid``, ``desc1_valid`` and ``cpl_valid``, which are low
-from the first edge after the one that samples the reset. The east register
-goes into the arbiter and the completion unit, where a transfer is counted
-only while it is high. Their head pointers therefore stop at the first edge
-that samples the reset, after any transfer on that edge, and the ports show
-their last transfer until they are valid again. The ring node takes
+low, and run again two edges after the edge that first samples it high. Two
+more pin registers, one for the west ports and one for the east ports, gate
+``wr_ready``, ``rr_ready``, ``desc0_valid``, ``desc1_valid`` and ``cpl_valid``,
+which go low at the edge that first samples the reset. The east register goes
+into the arbiter and the completion unit, where a transfer is counted only
+while it is high. The output registers of both units take ``core_rst_n``
+straight from the pin, as described under `Arbiter`_. The ring node takes
 ``core_rst_n_q`` itself.
 
 Queue sizes
@@ -454,10 +485,10 @@ Queue sizes
      - 128, two taken out ahead
    * - Descriptor register per lane
      - 1
-   * - Descriptor slots per port
-     - 3, one of them holding the last transfer
-   * - Completion slots at ``cpl_*``
-     - 3, one of them holding the last transfer
+   * - Descriptor registers per port
+     - 2, the output register and the skid register
+   * - Completion output register at ``cpl_*``
+     - 1, behind the 16-entry completion queue
    * - Completions per port
      - 2
 
@@ -481,10 +512,10 @@ Stalls
    * - Lane read
      - an intake write or another lane takes the bank, the WQE store or the
        read-request bank
-   * - Lane descriptor into a port slot
-     - two slots are full, or it is a last descriptor and the completion
+   * - Lane descriptor into a port
+     - the skid register is full, or it is a last descriptor and the completion
        queue has no room for it
-   * - Head slot
-     - the port is not ready
+   * - Port output register
+     - the port is not ready, or the core reset has disabled the port
    * - Completion queue
      - ``done_ready`` is low

@@ -48,7 +48,9 @@ module wseg
   // Core reset, registered at the pin and then once more for each unit.
   // The port enables have pin registers of their own, one for each edge,
   // to keep the reset tree off the port paths. The east one also stops the
-  // descriptor and completion ports from moving on after the reset.
+  // descriptor and completion ports from moving on after the reset. The
+  // port data registers also take the raw pin, so that none of them loads
+  // on the reset's first edge while valid is low.
   logic             core_rst_n_q;
   logic             west_enable_q;
   logic             east_enable_q;
@@ -332,6 +334,7 @@ module wseg
   ) u_arbiter (
     .clk               (core_clk),
     .rst_n             (arbiter_rst_n_q),
+    .core_rst_n        (core_rst_n),
     .port_enable       (east_enable_q),
     .scan_en           (scan_en),
     .lane_desc_valid   (lane_desc_valid),
@@ -352,6 +355,7 @@ module wseg
   wseg_cpl u_cpl (
     .clk         (core_clk),
     .rst_n       (cpl_rst_n_q),
+    .core_rst_n  (core_rst_n),
     .port_enable (east_enable_q),
     .err_valid   (err_valid),
     .err_data    (err_data),

@@ -6,6 +6,7 @@ module wseg_arbiter
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  core_rst_n,
   input  logic                  port_enable,
   input  logic                  scan_en,
 
@@ -32,6 +33,7 @@ module wseg_arbiter
   logic [1:0]             port_ready;
   logic [1:0]             port_valid;
   segment_t [1:0]         port_segment;
+  logic [1:0]             port_tagged;
   logic [1:0][LANES-1:0]  pop;
   logic [1:0]             pending;
   logic [1:0][44:0]       completion;
@@ -48,14 +50,16 @@ module wseg_arbiter
     logic [LANES-1:0] lane_last;
     logic             gate_enable;
     logic             gated_clk;
-    segment_t [2:0]   slot_q;
-    logic [2:0]       slot_valid_q;
-    logic [1:0]       head_q;
-    logic [1:0]       head;
-    logic [1:0]       tail;
-    logic [1:0]       shown;
-    logic             room;
+    logic             skid_valid_q;
+    segment_t         skid_q;
+    logic             out_valid_q;
+    segment_t         out_q;
+    logic             out_tagged_q;
     logic             load;
+    logic             source_valid;
+    segment_t         source;
+    logic             out_open;
+    logic             out_load;
     logic             fire;
     logic [1:0]       pending_count_q;
     logic [1:0][44:0] completion_q;
@@ -69,7 +73,7 @@ module wseg_arbiter
     assign request = lane_desc_valid & (port == 0 ? ~lane_desc_port : lane_desc_port);
 
     // Clock gate, open while the port holds or is offered work
-    assign gate_enable = !rst_n || (|request) || (|slot_valid_q) || pending_count_q != 2'd0;
+    assign gate_enable = !rst_n || (|request) || skid_valid_q || out_valid_q || pending_count_q != 2'd0;
 
     wseg_clock_gate u_clock_gate (
       .clk         (clk),
@@ -78,30 +82,11 @@ module wseg_arbiter
       .gated_clk   (gated_clk)
     );
 
-    // Three slots in rotation: the head is offered to the port, the slot
-    // behind it can be loaded, and the slot before it keeps the last
-    // transfer. The head pointer has no reset, because the port must keep
-    // its last transfer through a core reset. Code 3 counts as slot 0.
-    always_comb begin
-      case (head_q)
-        2'd1: head = 2'd1;
-        2'd2: head = 2'd2;
-        default: head = 2'd0;
-      endcase
-    end
-
-    assign room = !(slot_valid_q[head] && slot_valid_q[slot_after(head)]);
-    assign tail = slot_valid_q[head] ? slot_after(head) : head;
-    assign port_valid[port] = slot_valid_q[head] && port_enable;
-    assign shown = port_valid[port] ? head : slot_before(head);
-    assign fire = port_valid[port] && port_ready[port];
-
-    // A last descriptor is taken only when its completion will find room,
-    // counting the completions that the loaded slots already owe.
+    // Take a last descriptor only when its completion will find room,
+    // counting the completions that the skid and output registers owe
     assign pending_after = 3'(pending_count_q) - 3'(completion_pop[port])
-                         + 3'(slot_valid_q[0] && slot_q[0].last)
-                         + 3'(slot_valid_q[1] && slot_q[1].last)
-                         + 3'(slot_valid_q[2] && slot_q[2].last);
+                         + 3'(out_valid_q && out_q.last)
+                         + 3'(skid_valid_q && skid_q.last);
     assign completion_free = pending_after < 3'd2;
 
     always_comb begin
@@ -132,8 +117,10 @@ module wseg_arbiter
       end
     end
 
-    assign load = room && (|eligible);
-    assign pop[port] = load ? grant : '0;
+    // Lanes are popped whenever the skid register is empty, so no lane
+    // waits on the port's ready within a cycle.
+    assign load = !skid_valid_q && (|eligible);
+    assign pop[port] = skid_valid_q ? '0 : grant;
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
@@ -143,43 +130,53 @@ module wseg_arbiter
       end
     end
 
-    // Move the head on at a transfer
-    always_ff @(posedge gated_clk) begin
-      head_q <= fire ? slot_after(head) : head;
-    end
+    // Output register and skid buffer. Loads are gated with the core reset
+    // pin itself, because the registered port enable falls one edge too
+    // late to keep a descriptor from loading with valid low at the reset's
+    // first edge.
+    assign source_valid = skid_valid_q || load;
+    assign source = skid_valid_q ? skid_q : chosen;
+    assign out_open = core_rst_n && (!out_valid_q || port_ready[port]);
+    assign out_load = out_open && source_valid;
+    assign fire = port_valid[port] && port_ready[port];
 
     always_ff @(posedge gated_clk) begin
       if (!rst_n) begin
-        slot_valid_q <= '0;
+        skid_valid_q <= 1'b0;
+        out_valid_q <= 1'b0;
       end else begin
-        for (int slot = 0; slot < 3; slot++) begin
-          if (load && tail == 2'(slot)) begin
-            slot_valid_q[slot] <= 1'b1;
-          end else if (fire && head == 2'(slot)) begin
-            slot_valid_q[slot] <= 1'b0;
-          end
-        end
+        skid_valid_q <= source_valid && !out_open;
+        out_valid_q <= out_load || (out_valid_q && !fire);
       end
     end
 
+    // Copy every popped descriptor into an empty skid register, which
+    // keeps the port's ready off this enable. The copy only counts when
+    // the output register can't take the descriptor.
     always_ff @(posedge gated_clk) begin
-      for (int slot = 0; slot < 3; slot++) begin
-        if (load && tail == 2'(slot)) begin
-          slot_q[slot] <= chosen;
-        end
+      if (load) begin
+        skid_q <= chosen;
+      end
+    end
+
+    // Load the pin register
+    always_ff @(posedge gated_clk) begin
+      if (out_load) begin
+        out_q <= source;
+        out_tagged_q <= is_tagged(source.opcode);
       end
     end
 
     // Completions of messages whose last descriptor has left, two deep.
     // The entry is written while a last descriptor is offered and counted
     // at its transfer, which keeps the port's ready off the entry enable.
-    assign completion_write = slot_valid_q[head] && slot_q[head].last;
-    assign completion_push = fire && slot_q[head].last;
+    assign completion_write = out_valid_q && out_q.last;
+    assign completion_push = fire && out_q.last;
 
     always_comb begin
-      completion_new[31:0] = slot_q[head].wr_id;
-      completion_new[41:32] = slot_q[head].qp;
-      case (slot_q[head].opcode)
+      completion_new[31:0] = out_q.wr_id;
+      completion_new[41:32] = out_q.qp;
+      case (out_q.opcode)
         RDMAP_SEND: completion_new[44:42] = 3'd0;
         RDMAP_SEND_SE: completion_new[44:42] = 3'd1;
         RDMAP_WRITE: completion_new[44:42] = 3'd2;
@@ -204,17 +201,26 @@ module wseg_arbiter
       end
     end
 
-    assign port_segment[port] = slot_q[shown];
+    assign port_valid[port] = out_valid_q && port_enable;
+    assign port_segment[port] = out_q;
+    assign port_tagged[port] = out_tagged_q;
     assign pending[port] = pending_count_q != 2'd0;
     assign completion[port] = completion_q[0];
   end
 
   assign lane_desc_pop = pop[0] | pop[1];
 
+  // Drive the ports straight from the output registers. The tagged flag
+  // has a register of its own, so no opcode decode sits before the pin.
+  always_comb begin
+    desc0_data = descriptor(port_segment[0]);
+    desc0_data[14] = port_tagged[0];
+    desc1_data = descriptor(port_segment[1]);
+    desc1_data[14] = port_tagged[1];
+  end
+
   assign desc0_valid = port_valid[0];
-  assign desc0_data = descriptor(port_segment[0]);
   assign desc1_valid = port_valid[1];
-  assign desc1_data = descriptor(port_segment[1]);
 
   // Merge the two ports' completions. The one offered stays offered until
   // it is taken.

@@ -4,6 +4,7 @@ module wseg_cpl
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        core_rst_n,
   input  logic        port_enable,
   input  logic        err_valid,
   // Bits [63:50] are reserved and always zero, so they are not stored.
@@ -65,59 +66,34 @@ module wseg_cpl
     end
   end
 
-  // Three slots in rotation, as at the descriptor ports: the head is
-  // offered, the slot behind it is filled from the queue, and the slot
-  // before it keeps the last transfer. The head pointer has no reset, so
-  // the port keeps its last transfer through a core reset. Code 3 counts
-  // as slot 0.
-  logic [2:0]       slot_valid;
-  logic [2:0][49:0] slot_data;
-  logic [1:0]       head_q;
-  logic [1:0]       head;
-  logic [1:0]       tail;
-  logic [1:0]       shown;
-  logic             fire;
+  // Output register next to the pins
+  logic        out_valid_q;
+  logic [49:0] out_q;
+  logic        out_open;
+  logic        fire;
 
-  always_comb begin
-    case (head_q)
-      2'd1: head = 2'd1;
-      2'd2: head = 2'd2;
-      default: head = 2'd0;
-    endcase
-  end
-
-  assign tail = slot_valid[head] ? slot_after(head) : head;
-  assign pop = count != 5'd0 && !(slot_valid[head] && slot_valid[slot_after(head)]);
-  assign cpl_valid = slot_valid[head] && port_enable;
-  assign shown = cpl_valid ? head : slot_before(head);
+  // Gate the loads with the core reset pin itself. The registered port
+  // enable falls one edge too late to keep a completion from loading with
+  // valid low at the reset's first edge.
+  assign out_open = core_rst_n && (!out_valid_q || cpl_ready);
+  assign pop = out_open && count != 5'd0;
+  assign cpl_valid = out_valid_q && port_enable;
   assign fire = cpl_valid && cpl_ready;
 
   always_ff @(posedge clk) begin
-    head_q <= fire ? slot_after(head) : head;
-  end
-
-  always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_valid <= '0;
+      out_valid_q <= 1'b0;
     end else begin
-      for (int slot = 0; slot < 3; slot++) begin
-        if (pop && tail == 2'(slot)) begin
-          slot_valid[slot] <= 1'b1;
-        end else if (fire && head == 2'(slot)) begin
-          slot_valid[slot] <= 1'b0;
-        end
-      end
+      out_valid_q <= pop || (out_valid_q && !fire);
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int slot = 0; slot < 3; slot++) begin
-      if (pop && tail == 2'(slot)) begin
-        slot_data[slot] <= entry[read_pointer];
-      end
+    if (pop) begin
+      out_q <= entry[read_pointer];
     end
   end
 
-  assign cpl_data = {14'd0, slot_data[shown]};
+  assign cpl_data = {14'd0, out_q};
 
 endmodule

@@ -75,15 +75,6 @@ package wseg_pkg;
     logic [9:0]       qp;
   } segment_t;
 
-  // Three output slots of a port, in rotation
-  function automatic logic [1:0] slot_after(input logic [1:0] slot);
-    return slot == 2'd2 ? 2'd0 : slot + 2'd1;
-  endfunction
-
-  function automatic logic [1:0] slot_before(input logic [1:0] slot);
-    return slot == 2'd0 ? 2'd2 : slot - 2'd1;
-  endfunction
-
   function automatic logic is_tagged(input logic [2:0] opcode);
     return opcode == RDMAP_WRITE || opcode == RDMAP_READ_RESPONSE;
   endfunction
