@@ -619,9 +619,11 @@ module wseg_intake (
   // Sends take the next MSN, opcodes 0 and 1
   assign send_update = wr_accepted && s2_payload[131:129] == 3'd0;
 
-  always_comb begin
-    ring_merged = effective;
-    ring_merged[32*ring_word +: 32] = ring_wdata;
+  // Merge the ring data with one mux per word. A part-select write with a
+  // variable base comes out of Yosys as a select that starts below bit 0,
+  // and Verilator reads that as 0.
+  for (genvar w = 0; w < 4; w++) begin : g_ring_word
+    assign ring_merged[32*w +: 32] = (ring_word == 2'(w)) ? ring_wdata : effective[32*w +: 32];
   end
 
   assign updated = s2_ring ? ring_merged
