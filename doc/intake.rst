@@ -291,10 +291,22 @@ Completion queue
 ``wseg_cpl`` merges the intake's error completions and the back half's done
 completions into a 16-entry queue. Both ``err_ready`` and ``done_ready`` are
 high while at least two entries are free, so both sources can push in one
-cycle and neither can starve the other. The queue feeds an output register
-next to the pins, which drives ``cpl_valid`` and ``cpl_data``. Bits [63:50]
-are reserved and are not stored. A completion is valid on the port from the
-edge after the one that pushes it, at the earliest.
+cycle and neither can starve the other. Bits [63:50] are reserved and are not
+stored.
+
+The head of the queue is loaded into an output register next to the pins,
+which drives ``cpl_data`` with no logic in between, apart from the reserved
+bits. ``cpl_valid`` is the register's valid bit ANDed with ``port_enable``, the
+pin-registered core reset from the top. The output register loads when it is
+empty or its completion is transferred, so the port sustains one completion
+a cycle. A completion is valid on the port from the edge after the one that
+pushes it, at the earliest.
+
+Every load of the output register is gated with ``core_rst_n`` straight from
+the pin, because ``port_enable`` only falls after the edge that first samples
+the reset. The register then holds from that edge on, whatever the delay of
+the unit reset, and ``cpl_data`` does not change while ``cpl_valid`` is low.
+After a core reset it can show a completion that was offered and not taken.
 
 Ring node
 ---------
