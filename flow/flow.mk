@@ -75,7 +75,7 @@ $(PNR_DIR)/wseg.place.png: $(PNR_DIR)/wseg.place.def flow/picture.tcl
 
 # Floorplan targets on the placed design
 check: $(PNR_DIR)/wseg.place.def
-	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/wseg.floorplan.def $<
+	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/wseg.floorplan.def --chains $(REPORTS_DIR)/scan_chains.txt $<
 
 clean:
 	rm -rf $(PNR_DIR)

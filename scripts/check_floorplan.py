@@ -393,11 +393,54 @@ def check_reserved_tracks(checker, layout, settings, tech):
     checker.report("reserved tracks", faults, f"{len(found)} of {len(wanted)} reserved {layer} tracks obstructed, {straps} straps on free tracks")
 
 
+def check_chains(checker, layout, path):
+    faults = []
+    chains = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "chain":
+                chains.append({"number": int(words[1]), "clock": words[2], "length": int(words[3]), "flops": []})
+            elif chains:
+                chains[-1]["flops"].append(words[0].replace("\\", ""))
+    if len(chains) != 17:
+        faults.append(f"{len(chains)} chains, 17 wanted")
+    for chain in chains:
+        wanted = "ring_clk" if chain["number"] == 16 else "core_clk"
+        if chain["clock"] != wanted:
+            faults.append(f"chain {chain['number']} is on {chain['clock']}, not {wanted}")
+        if chain["length"] != len(chain["flops"]):
+            faults.append(f"chain {chain['number']} lists {len(chain['flops'])} flops for a length of {chain['length']}")
+        if chain["flops"] and re.search(r"stage1\b", chain["flops"][-1]):
+            faults.append(f"chain {chain['number']} ends on the synchronizer stage {chain['flops'][-1]}")
+    lengths = [chain["length"] for chain in chains if chain["clock"] == "core_clk"]
+    if lengths and max(lengths) - min(lengths) > 1:
+        faults.append(f"core chains of {min(lengths)} to {max(lengths)} flops are not balanced")
+    names = {name.replace("\\", ""): part for name, part in layout.components.items()}
+    flops = {name for name, part in names.items() if re.match(r"(SDF|DFF)", part["master"])}
+    plain = sorted(name for name in flops if names[name]["master"].startswith("DFF"))
+    if plain:
+        faults.append(f"{len(plain)} flip-flops were not swapped for scan flops, first {plain[0]}")
+    stitched = [flop for chain in chains for flop in chain["flops"]]
+    missing = sorted(flops - set(stitched))
+    if missing:
+        faults.append(f"{len(missing)} flip-flops are on no chain, first {missing[0]}")
+    unknown = sorted(set(stitched) - flops)
+    if unknown:
+        faults.append(f"{len(unknown)} chain entries are no flip-flop of the layout, first {unknown[0]}")
+    if len(stitched) != len(set(stitched)):
+        faults.append(f"{len(stitched) - len(set(stitched))} flip-flops are on a chain twice")
+    checker.report("chains", faults, f"{len(chains)} chains, {len(stitched)} of {len(flops)} flip-flops, core chains of {min(lengths, default=0)} to {max(lengths, default=0)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("placed", help="DEF of the placed design")
     parser.add_argument("--floorplan", help="DEF of the floorplan, for the starting utilization")
     parser.add_argument("--settings", default="flow/setup.tcl", help="layout settings")
+    parser.add_argument("--chains", help="scan chain report of the stitch step")
     arguments = parser.parse_args()
 
     lefs = [os.path.join(PLATFORM, "lef", name) for name in ["asap7_tech_1x_201209.lef"] + CELL_LEFS]
@@ -425,7 +468,11 @@ def main():
     check_pins(checker, layout, sizes)
     check_layers(checker, layout, settings)
     check_reserved_tracks(checker, layout, settings, tech)
-    print(f"check: {'FAIL' if checker.failures else 'PASS'}, {checker.failures} of 6 checks failed")
+    if arguments.chains and os.path.exists(arguments.chains):
+        check_chains(checker, layout, arguments.chains)
+    else:
+        checker.report("chains", [f"no chain report {arguments.chains}"], "not checked")
+    print(f"check: {'FAIL' if checker.failures else 'PASS'}, {checker.failures} of 7 checks failed")
     return 1 if checker.failures else 0
 
 
