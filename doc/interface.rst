@@ -455,6 +455,12 @@ Node behaviour
   beat for beat.
 - A request taken while the node is still busy with an earlier one is
   dropped.
+- A command beat that is not followed by a data beat in the next cycle is
+  ignored.
+- A response copies the request's reserved bits [21:16]. It carries the
+  written data for a write that was done, and 0 when refused or aborted.
+- When a forwarded frame and the node's own response are due at once, the
+  forwarded frame goes first.
 
 Register map
 ~~~~~~~~~~~~

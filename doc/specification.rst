@@ -210,7 +210,9 @@ valid, the bound is 16 cycles. The plan spends 12.
      - 2
 
 Read responses meet the same bound. The first window always comes from the
-banks, never from a register that a following request can overwrite.
+banks, never from a register that a following request can overwrite. The RTL
+takes 13 cycles on the latency run of the testbench (back-to-back two-beat
+sends); the segmenter document gives its cycle table.
 
 Floorplan
 ---------
