@@ -1,4 +1,4 @@
-# Layout stages up to global route
+# Layout stages
 
 PNR_DIR ?= build/pnr
 PNR_NETLIST ?= build/syn/wseg.synth.v
@@ -9,6 +9,7 @@ export PNR_DIR PNR_NETLIST PNR_SDC REPORTS_DIR
 include tools/pnr.mk
 
 LOG_DIR = $(PNR_DIR)/logs
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 SDC_FILES = $(wildcard $(PNR_SDC) constraints/wseg_common.tcl)
 SETUP = flow/setup.tcl flow/rules.tcl tools/pnr.mk
 
@@ -17,8 +18,11 @@ FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flo
 PLACE_INPUTS = $(SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_FILES) \
   $(PNR_DIR)/wseg.floorplan.odb
 GROUTE_INPUTS = $(SETUP) flow/groute.tcl $(SDC_FILES) $(PNR_DIR)/wseg.place.odb
+CTS_INPUTS = $(SETUP) flow/report.tcl flow/cts.tcl $(SDC_FILES) $(PNR_DIR)/wseg.place.odb
+ROUTE_INPUTS = $(SETUP) flow/report.tcl flow/route.tcl $(SDC_FILES) $(PNR_DIR)/wseg.cts.odb
+FINAL_INPUTS = $(SETUP) flow/report.tcl flow/final.tcl $(SDC_FILES) $(PNR_DIR)/wseg.route.odb
 
-.PHONY: all floorplan place groute picture check clean FORCE
+.PHONY: all floorplan place groute cts route final gds congestion picture check clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(PNR_DIR)/%.inputs
 
@@ -27,6 +31,10 @@ all: groute picture check
 floorplan: $(PNR_DIR)/wseg.floorplan.odb
 place: $(PNR_DIR)/wseg.place.odb
 groute: $(PNR_DIR)/wseg.groute.odb
+cts: $(PNR_DIR)/wseg.cts.odb
+route: $(PNR_DIR)/wseg.route.odb
+final: $(PNR_DIR)/wseg.final.gds $(PNR_DIR)/wseg.final.png
+gds: $(PNR_DIR)/wseg.final.gds
 picture: $(PNR_DIR)/wseg.place.png
 
 # Stamp a stage's inputs by content
@@ -41,8 +49,14 @@ $(PNR_DIR)/%.inputs: FORCE
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
 INPUTS_groute = $(GROUTE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
 $(PNR_DIR)/place.inputs: $(PNR_DIR)/wseg.floorplan.odb
 $(PNR_DIR)/groute.inputs: $(PNR_DIR)/wseg.place.odb
+$(PNR_DIR)/cts.inputs: $(PNR_DIR)/wseg.place.odb
+$(PNR_DIR)/route.inputs: $(PNR_DIR)/wseg.cts.odb
+$(PNR_DIR)/final.inputs: $(PNR_DIR)/wseg.route.odb
 
 # Floorplan, pins, grid and taps
 $(PNR_DIR)/wseg.floorplan.odb: $(PNR_DIR)/floorplan.inputs
@@ -65,6 +79,49 @@ $(PNR_DIR)/wseg.groute.odb: $(PNR_DIR)/groute.inputs
 	@$(call run_router,flow/groute.tcl,$(LOG_DIR)/groute.log)
 	@grep -E '$(ROUTER_CONGESTION)' $(LOG_DIR)/groute.log >> $(REPORTS_DIR)/groute.rpt || true
 	@grep -E '^Total|setup_|$(ROUTER_CONGESTION)' $(REPORTS_DIR)/groute.rpt
+
+# Clock tree and timing repair
+# From here on scan_en is left free in the constraints, so that the shift
+# paths get hold repair along with the functional ones.
+$(PNR_DIR)/wseg.cts.odb: $(PNR_DIR)/cts.inputs
+	@echo "cts: log in $(LOG_DIR)/cts.log"
+	@start=$$(date +%s); WSEG_SCAN_EN_FREE=1 $(call run_router,flow/cts.tcl,$(LOG_DIR)/cts.log); \
+	  echo "cts: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(clock|setup_wns_ps|hold_wns_ps|slvt_share_pct|#)' $(REPORTS_DIR)/cts.rpt
+
+$(PNR_DIR)/wseg.cts.def: $(PNR_DIR)/wseg.cts.odb
+
+# Global and detailed routing
+$(PNR_DIR)/wseg.route.odb: $(PNR_DIR)/route.inputs
+	@echo "route: log in $(LOG_DIR)/route.log"
+	@start=$$(date +%s); WSEG_SCAN_EN_FREE=1 $(call run_router,flow/route.tcl,$(LOG_DIR)/route.log); \
+	  echo "route: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(overflow|drc_count|antenna|trunk_nets|gated_trunk_nets|clock|setup_wns_ps|hold_wns_ps|#)' $(REPORTS_DIR)/route.rpt
+
+$(PNR_DIR)/wseg.route.def: $(PNR_DIR)/wseg.route.odb
+
+# Congestion map of the last global route, also of one that stopped on overflow
+congestion: $(PNR_DIR)/wseg.cts.def
+	python3 flow/congestion.py --guides $(PNR_DIR)/wseg.route.guide --def $< \
+	  --report $(REPORTS_DIR)/route_congestion.rpt --png $(PNR_DIR)/wseg.route_congestion.png
+
+# Fill, checks and the final database
+$(PNR_DIR)/wseg.final.odb: $(PNR_DIR)/final.inputs
+	@echo "final: log in $(LOG_DIR)/final.log"
+	@start=$$(date +%s); WSEG_SCAN_EN_FREE=1 $(call run_router,flow/final.tcl,$(LOG_DIR)/final.log); \
+	  echo "final: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(drc_count|antenna|trunk_nets|gated_trunk_nets|clock|setup_wns_ps|hold_wns_ps|slvt_share_pct)' $(REPORTS_DIR)/final.rpt
+
+$(PNR_DIR)/wseg.final.def: $(PNR_DIR)/wseg.final.odb
+
+# GDS from the final DEF and the kit's cell layouts, with a picture
+$(PNR_DIR)/wseg.final.gds: $(PNR_DIR)/wseg.final.def flow/gds.py
+	@echo "gds: $@"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $< --gds $@ --png $(PNR_DIR)/wseg.final.png \
+	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
+	@tail -4 $(LOG_DIR)/gds.log
+
+$(PNR_DIR)/wseg.final.png: $(PNR_DIR)/wseg.final.gds
 
 # Picture of the placement
 $(PNR_DIR)/wseg.place.png: $(PNR_DIR)/wseg.place.def flow/picture.tcl

@@ -45,13 +45,48 @@ proc pad_wide_cells {} {
   puts "Padded [llength $masters] masters with six or more signal pins by one site each side"
 }
 
-# Keep clock trunks on M6 and M7
+# Mark every net of the clock network as a clock net
+# The timer's clock network is the reference, so nets behind clock gates and
+# nets that the tree builder did not make are marked too.
+proc mark_clock_nets {} {
+  global block
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend sources [get_full_name $source]
+    }
+  }
+  set marked 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set clocked 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] in $sources} {
+        set clocked 1
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {!$clocked && [$iterm isOutputSignal]} {
+        set clocked [sta::is_clock [get_pins [$iterm getName]]]
+      }
+    }
+    if {$clocked && [$net getSigType] ne "CLOCK"} {
+      $net setSigType CLOCK
+      incr marked
+    }
+  }
+  puts "Marked $marked more nets of the clock network as clock nets"
+}
+
+# List the clock trunks
 # A trunk is a clock net whose loads are only buffers and inverters. A net into
 # a clock gate's clock pin belongs to the last level, as does one into a
 # register or macro.
-proc route_clock_trunks {} {
-  global block clock_trunk_layers
-  set trunks 0
+proc clock_trunk_nets {} {
+  global block
+  set trunks {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} {
       continue
@@ -67,9 +102,17 @@ proc route_clock_trunks {} {
       }
     }
     if {!$leaf} {
-      incr trunks
+      lappend trunks $net
     }
   }
+  return $trunks
+}
+
+# Keep clock trunks on M6 and M7
+proc route_clock_trunks {} {
+  global clock_trunk_layers
+  mark_clock_nets
+  set trunks [llength [clock_trunk_nets]]
   set_routing_layers -clock $clock_trunk_layers
   puts "Clock trunks on $clock_trunk_layers: $trunks nets"
   return $trunks

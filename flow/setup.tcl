@@ -84,6 +84,14 @@ if {[file exists $sdc_file]} {
   puts "WARNING: $sdc_file not found, timing is unconstrained"
 }
 
+# Leave scan_en out of setup repair when it is free
+# Its ring_clk input delay, a fifth of 4 ns, falls under the one-period bound
+# from ring_clk to core_clk and can never meet it. The enable is judged in
+# shift mode at 10 ns, and only its hold matters in the functional corners.
+if {[info exists ::env(WSEG_SCAN_EN_FREE)] && [llength [get_ports -quiet scan_en]]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Set wire parasitics
 # M8 and M9 get the extraction rules' resistance, because the platform leaves
 # them at zero and drop analysis then stops.
