@@ -13,7 +13,7 @@ if {[file exists flow/scan_stitch.tcl]} {
 # Place for timing at the slow corner
 pad_wide_cells
 set initial [expr {[file exists flow/scan_stitch.tcl] ? "-skip_initial_place" : ""}]
-global_placement -timing_driven -density $place_density {*}$initial
+global_placement -timing_driven -routability_driven -density $place_density {*}$initial
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
