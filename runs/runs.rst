@@ -63,3 +63,21 @@ decided something is beside this file.
      - 336
      -
      - 39,871
+   * - r06
+     - 64c1763
+     - global route
+     - -22.1 (placed -14.9)
+     - -367.0 (placed -75.4)
+     - not timed
+     - 157
+     -
+     - 39,879
+   * - r07
+     - 64c1763
+     - clock tree (route stopped on overflow); detailed route in a trial
+     - +11.3 after the tree; +1.0 routed, estimated
+     - 0 routed, estimated
+     - +5.3 after the tree; +1.7 routed (FF)
+     - 2,480; 439 in the trial
+     - 24 router, 272 final (trial)
+     - not reported
