@@ -700,7 +700,7 @@ module wseg_tb;
       // drop everything at E0
       if (e0) begin
         if (core_judged) begin
-          board.flush();
+          board.flush(now);
           accept_cycle.delete();
           outstanding = 0;
           foreach (outstanding_qp[q]) outstanding_qp[q] = 0;
@@ -1065,7 +1065,9 @@ module wseg_tb;
     if (write) begin
       if (word == 0) qp_mulpdu[qp] = int'(value[31:16]);
       if (ring_data != value) report_error($sformatf("ring: write response of %h carries %h, not the written %h", address, ring_data, value));
-      board.end_write(qp, !aborted_possible);
+      // A write that enters after E0 is held until the clear ends, so with
+      // status 0 it has landed after the clear.
+      board.end_write(qp, !aborted_possible || last_e0_ps < start);
     end else begin
       if (!board.end_read(qp, ring_data, allowed))
         report_error($sformatf("ring: read of qp %0d word %0d gave %h, expected one of%s", qp, word, ring_data, allowed));
@@ -1320,7 +1322,7 @@ module wseg_tb;
   endfunction
 
   // Expect one completion with the status and no descriptor.
-  task automatic expect_refused(string name, bit [31:0] id, int qp, int opcode, int status);
+  task automatic expect_refused(string name, bit [31:0] id, int qp, int opcode, int status, bit quiet = 0);
     bit [63:0] word;
     word = {14'h0, 4'(status), 4'(opcode), 10'(qp), id};
     if (descriptors_of(id) != 0)
@@ -1329,12 +1331,12 @@ module wseg_tb;
       report_error($sformatf("%s: %0d completions, expected one with status %0d", name, completions_of(id), status));
     else if (id_completion[id] != word)
       report_error($sformatf("%s: completion %s, expected %s", name, describe_completion(id_completion[id]), describe_completion(word)));
-    else
+    else if (!quiet)
       phase($sformatf("%s: one completion with status %0d and no descriptor", name, status));
   endtask
 
   // Expect every segment on one port, then one completion with status 0.
-  task automatic expect_delivered(string name, bit [31:0] id, int port, int segments);
+  task automatic expect_delivered(string name, bit [31:0] id, int port, int segments, bit quiet = 0);
     bit good;
     bit [1:0] ports;
     good = 1;
@@ -1353,7 +1355,7 @@ module wseg_tb;
                              id_completion_cycle[id], id_last_descriptor_cycle[id]));
       good = 0;
     end
-    if (good) phase($sformatf("%s: %0d descriptors on desc%0d, then its completion", name, segments, port));
+    if (good && !quiet) phase($sformatf("%s: %0d descriptors on desc%0d, then its completion", name, segments, port));
   endtask
 
   // Expect the read response's STag, tagged offset and address in its first descriptor.
@@ -1799,6 +1801,102 @@ module wseg_tb;
     expect_read_fields("port-0 read response", stalled_read);
   endtask
 
+  // Hold cpl_ready low while count messages finish, then release it and
+  // check the completion of each. QP 1 goes to desc1, QP 7 to desc0 and
+  // QP 6 is disabled.
+  task automatic completion_backlog(int count, bit errors_only);
+    request_t request;
+    bit [31:0] ids [$];
+    int qps [$];
+    int opcodes [$];
+    int codes [$];
+    int qp;
+    int opcode;
+    int code;
+    int refused;
+    int errors_before;
+    longint accepted_before;
+    longint accepted_then;
+    longint completions_before;
+    longint stable;
+    longint waited;
+    ready_mode[2] = 2;
+    accepted_before = accepted_total;
+    errors_before = error_count;
+    refused = 0;
+
+    // queue errors and one-segment messages in random order
+    for (int i = 0; i < count; i++) begin
+      qp = stimulus.chance(50) ? 1 : 7;
+      opcode = stimulus.range(0, 2);
+      case (errors_only ? stimulus.range(0, 3) : stimulus.range(0, 5))
+        0: begin
+          opcode = stimulus.range(3, 15);
+          request = make_request(opcode, qp, 0, 0);
+          code = 3;
+        end
+        1: begin
+          request = make_request(opcode, qp, stimulus.range(9, 15), 64);
+          code = 1;
+        end
+        2: begin
+          qp = 6;
+          request = make_request(opcode, qp, stimulus.range(0, 4), 400);
+          code = 5;
+        end
+        3: begin
+          qp = 6;
+          opcode = 4;
+          code = 5;
+        end
+        4: begin
+          request = make_request(opcode, qp, 0, 0);
+          code = 0;
+        end
+        default: begin
+          opcode = 4;
+          code = 0;
+        end
+      endcase
+      if (opcode == 4) begin
+        push_rr(qp, longint'(stimulus.range(0, 1000)));
+        ids.push_back(last_rr().data[63:32]);
+      end else begin
+        push_request(request);
+        ids.push_back(request.wr_id);
+      end
+      qps.push_back(qp);
+      opcodes.push_back(opcode);
+      codes.push_back(code);
+      if (code != 0) refused++;
+    end
+
+    // wait until the block takes no more
+    stable = 0;
+    waited = 0;
+    while (stable < 100 && waited < 3000) begin
+      accepted_then = accepted_total;
+      wait_cycles(10);
+      waited += 10;
+      stable = (accepted_total == accepted_then) ? stable + 10 : 0;
+    end
+    phase($sformatf("%0d of %0d messages (%0d refused) accepted with cpl_ready low", accepted_total - accepted_before,
+                    count, refused));
+
+    // release and count the completions that were waiting
+    completions_before = completions_total;
+    ready_mode[2] = 0;
+    wait_cycles(40);
+    phase($sformatf("%0d completions in the 40 cycles after cpl_ready rose", completions_total - completions_before));
+    wait_drained();
+
+    foreach (ids[i]) begin
+      if (codes[i] != 0) expect_refused($sformatf("message %0d of the backlog", i), ids[i], qps[i], opcodes[i], codes[i], 1);
+      else expect_delivered($sformatf("message %0d of the backlog", i), ids[i], qps[i] == 1 ? 1 : 0, 1, 1);
+    end
+    if (error_count == errors_before) phase($sformatf("all %0d completions of the backlog match", count));
+  endtask
+
   task automatic run_errors();
     request_t request;
     request_t in_flight;
@@ -1938,6 +2036,17 @@ module wseg_tb;
       push_request(make_request(2, qp, 3, 51));
     end
     wait_drained();
+
+    // Let the completion queue fill and wrap with errors at every depth.
+    for (int round = 0; round < 4; round++) begin
+      if (round % 2 == 0) begin
+        phase($sformatf("cpl_ready held low over 20 errors, round %0d", round));
+        completion_backlog(20, 1);
+      end else begin
+        phase($sformatf("cpl_ready held low over 24 errors and messages, round %0d", round));
+        completion_backlog(24, 0);
+      end
+    end
 
     phase("refused ring writes and reads");
     configure_qp(2, 1, 1, 63);

@@ -617,24 +617,30 @@ package wseg_tb_pkg;
       read_open = 0;
     endfunction
 
-    // Core reset: every message is dropped and every context reads 0.
-    function void flush();
+    // Core reset at E0 (time now): every message is dropped and every context reads 0.
+    function void flush(longint now);
       world fresh;
       bit [31:0] values [$];
-      // A write under way at E0 may land before or after the clear.
+      bit answered;
+
+      // An access whose response left ring_out before E0 was done before it.
+      // Such a write is cleared with the rest, and such a read returns the
+      // value from before the reset. An access still open at E0 may land
+      // before or after the clear.
+      answered = answer_time < now;
       write_uncertain = 1;
       for (int qp = 0; qp < 1024; qp++) begin
         if (worlds[qp].size() == 1 && worlds[qp][0].idle() && !(write_open && write_qp == qp) && !(read_open && read_qp == qp))
           continue;
         fresh = new;
-        if (write_open && write_qp == qp) begin
+        if (write_open && write_qp == qp && !answered) begin
           fresh.write_pending = 1;
           fresh.write_word = worlds[qp][0].write_word;
           fresh.write_value = worlds[qp][0].write_value;
         end
         if (read_open && read_qp == qp) begin
           values = {};
-          values.push_back(32'h0);
+          if (!answered) values.push_back(32'h0);
           foreach (worlds[qp][i])
             foreach (worlds[qp][i].read_values[k]) values.push_back(worlds[qp][i].read_values[k]);
           fresh.read_values = values;
