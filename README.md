@@ -8,33 +8,37 @@ message. It is closed as one flat level on ASAP7 at 1.175 GHz, with 22 SRAM
 macros and about 73,000 instances at eight lanes. There is no hierarchy of
 hardened blocks, so flat timing across levels does not apply.
 
-<img src="runs/wseg_place.png" alt="Placed layout (r05)" width="480">
+<img src="runs/wseg_place.png" alt="Placed layout (r06)" width="480">
 
 **Status: not signed off.** The design is placed on its floorplan and
-globally routed. Clock tree, detailed routing, GDS and the whole sign-off
-have not run on the committed flow yet. The figures below come from run r05
-(commit 780bbb1, RTL of commit 64c1763) and from the sign-off command's bench
-checks in the same CI run. Runs are listed in `runs/runs.rst`.
+globally routed. The clock-tree stage has run once (r07), but detailed
+routing, GDS and the whole sign-off have not run on the committed flow yet.
+The figures below come from run r06 (RTL of commit 64c1763, flow of commit
+e09e0bc, run as CI runs it) and from the sign-off command's bench checks in
+the same CI run. Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | WNS -2.3 ps after placement, -43.7 ps after global route, no repair yet | r05 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | WNS -14.9 ps after placement, -22.1 ps after global route, no repair yet | r06 |
 | Latency, accepted request to first descriptor | at most 16 cycles | 13 cycles | bench `latency` |
 | Lane throughput on the workload | at least 95% | 99.96% (999.6 descriptors per 1,000 cycles, 8 lanes) | bench `workload` |
-| Instances | about 76,000 | 73,394 at `LANES` = 8 | r05 synthesis |
-| SLVT share | at most 25% | 6.7% after synthesis | r05 synthesis |
-| SRAM macros | 22 | 22 | r05 |
-| Starting utilization | 56% | 55.9% | r05 floorplan |
-| Outline | about 1.3:1 | core 300.672 x 231.120 um (1.30:1) | r05 floorplan |
-| Global-route overflow | none before detailed routing | 336 tracks | r05 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 24 of 30, 16 of 20 | sign-off `mutants` |
+| Instances | about 76,000 | 73,394 at `LANES` = 8 | r06 synthesis |
+| SLVT share | at most 25% | 6.7% after synthesis, 10.9% after the clock-tree repair | r06, r07 |
+| SRAM macros | 22 | 22 | r06 |
+| Starting utilization | 56% | 55.9% | r06 floorplan |
+| Outline | about 1.3:1 | core 300.672 x 231.120 um (1.30:1) | r06 floorplan |
+| Global-route overflow | none before detailed routing | 157 tracks | r06 |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30, 16 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | pass | sign-off `coverage` |
 | Static IR drop | at most 3% per rail | not measured yet | |
-| Clock skew | at most 60 ps | no clock tree in the committed flow yet | |
-| Hold at FF | no violation | not timed yet | |
+| Clock skew | at most 60 ps | 58.8 ps at SS, 39.5 ps at FF, by the stage's own report | r07 |
+| Hold at FF | no violation | +5.3 ps after the clock-tree repair, before routing | r07 |
 | Sign-off | SIGNOFF PASS at both corners | lock, design, bench, coverage and early checks pass | |
 
-Every miss above is listed in `signoff/pending` with its figure.
+Every miss above is listed in `signoff/pending` with its figure. Known gaps
+of the testbench: it accepts either 0 or the written data in a refused ring
+write's response, and does not check the reserved bits that a response
+copies, although the interface document now fixes both.
 
 ## Layout of the repository
 
