@@ -9,8 +9,8 @@ comma := ,
 space := $(subst x, ,x)
 EQ_LIBERTY = $(subst $(space),$(comma)$(space),$(foreach lib,$(SYN_LIBS),'$(lib)'))
 
-.PHONY: eqcheck
-eqcheck: $(SYN_DIR)/wseg.synth.v
+.PHONY: equivalence
+equivalence: $(SYN_DIR)/wseg.synth.v
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 	@echo "eqcheck: writing the reference from the RTL"
