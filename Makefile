@@ -16,7 +16,7 @@ help:
 	@echo "make ci          what CI runs: bench and mutants, model tests, layout, flow, floorplan and early checks"
 	@echo "make bench       sign-off lock, design, bench, coverage and mutants"
 	@echo "make synth       synthesis into build/syn"
-	@echo "make eqcheck     equivalence of the synthesized netlist with the RTL"
+	@echo "make equivalence equivalence of the synthesized netlist with the RTL"
 	@echo "make layout      floorplan, placement, global route and picture into build/pnr"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make refcheck    testbench against the reference model on tests/cases"
@@ -51,7 +51,7 @@ ci:
 	@echo "ci: reference model unit tests"
 	$(MAKE) unit-tests
 	@echo "ci: synthesis and equivalence"
-	$(MAKE) eqcheck
+	$(MAKE) equivalence
 	@echo "ci: layout at full size"
 	$(MAKE) layout
 	$(MAKE) flow-check

@@ -77,7 +77,7 @@ on the placed DEF. It takes about 20 minutes on 15 cores. Other targets:
 | --- | --- |
 | `make bench` | sign-off lock, design, bench, coverage and mutants, into `build/signoff-bench` |
 | `make synth` | synthesis into `build/syn` |
-| `make eqcheck` | equivalence of the synthesized netlist with the RTL |
+| `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make layout` | floorplan, placement, global route and picture into `build/pnr` |
 | `make early` | early sign-off on the placed DEF |
 | `make refcheck` | the testbench against the reference model on `tests/cases` |
