@@ -1016,16 +1016,16 @@ module wseg_tb;
     end
 
     // check the response frame
-    if (ring_response_command[15:0] != address || ring_response_command[27:22] != 0 || ring_response_command[30] != write
-        || !ring_response_command[31])
+    if (ring_response_command[15:0] != address || ring_response_command[21:16] != command[21:16]
+        || ring_response_command[27:22] != 0 || ring_response_command[30] != write || !ring_response_command[31])
       report_error($sformatf("ring: response command %h does not answer request %h", ring_response_command, command));
     aborted_possible = context_access && last_e0_ps >= start - 4 * 2 * RING_HALF_PS && last_e0_ps <= ring_response_ps;
 
     if (refused) begin
       if (ring_status != 1) report_error($sformatf("ring: %s of %h answered with status %0d, expected 1 (refused)",
                                                    write ? "write" : "read", address, ring_status));
-      if (ring_data != 0 && !(write && ring_data == value))
-        report_error($sformatf("ring: refused %s of %h returned data %h", write ? "write" : "read", address, ring_data));
+      if (ring_data != 0)
+        report_error($sformatf("ring: refused %s of %h returned data %h, not 0", write ? "write" : "read", address, ring_data));
       return;
     end
 
@@ -1050,6 +1050,8 @@ module wseg_tb;
 
     // check a context word
     if (ring_status == 2 && aborted_possible) begin
+      if (ring_data != 0)
+        report_error($sformatf("ring: aborted %s of %h returned data %h, not 0", write ? "write" : "read", address, ring_data));
       if (write) board.end_write(qp, 0);
       else board.lose_read();
       return;

@@ -35,10 +35,7 @@ the same CI run. Runs are listed in `runs/runs.rst`.
 | Hold at FF | no violation | +5.3 ps after the clock-tree repair, before routing | r07 |
 | Sign-off | SIGNOFF PASS at both corners | lock, design, bench, coverage and early checks pass | |
 
-Every miss above is listed in `signoff/pending` with its figure. Known gaps
-of the testbench: it accepts either 0 or the written data in a refused ring
-write's response, and does not check the reserved bits that a response
-copies, although the interface document now fixes both.
+Every miss above is listed in `signoff/pending` with its figure.
 
 ## Layout of the repository
 
