@@ -9,6 +9,7 @@ PLACED_DEF = build/pnr/wseg.place.def
 include tools/synth.mk
 include model/refcheck.mk
 include murphi/model.mk
+include tools/sim.mk
 
 .PHONY: help ci bench unit-tests layout flow-check place-check early
 
@@ -21,6 +22,9 @@ help:
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make refcheck    testbench against the reference model on tests/cases"
 	@echo "make model       Murphi models of ordering and the context pipeline (outside CI)"
+	@echo "make scan-shift  shift a pattern through every scan chain of the layout's netlist"
+	@echo "make xcheck      four-state simulation of the RTL through both resets"
+	@echo "make xcheck-gates the same on the layout's netlist"
 
 # Testbench, coverage and mutants
 bench:
