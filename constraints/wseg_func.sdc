@@ -14,6 +14,14 @@ if {![info exists ::env(WSEG_SCAN_EN_FREE)]} {
 
 source [file join [file dirname [info script]] wseg_common.tcl]
 
+# With the scan enable free, leave it out of setup. Its ring_clk input delay
+# falls under the one-period bound from ring_clk to core_clk and can never
+# meet it. Shift mode judges its setup at 10 ns, and only its hold matters
+# here.
+if {[info exists ::env(WSEG_SCAN_EN_FREE)]} {
+  set_false_path -setup -from [get_ports scan_en]
+}
+
 # Work requests and the core reset beside them
 set inputs [get_ports -filter "direction == input" {wr_* core_rst_n}]
 set outputs [get_ports -filter "direction == output" wr_*]
