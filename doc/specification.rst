@@ -135,7 +135,9 @@ south to the centre of the block and M6 branches east and west to the intake,
 the scatter-list store, the lanes and the arbiter. The spine avoids the
 reserved M7 tracks. SRAM clock pins hang on the register tree rather than on
 a separate macro tree, so that the macros and the registers that they feed
-see the same insertion delay. Skew is at most 60 ps at every corner.
+see the same insertion delay. The tree builder takes each SRAM clock pin as a
+sink of the register tree behind a leaf buffer of its own and balances it
+with the registers. Skew is at most 60 ps at every corner.
 
 Each lane and each port's output stage has its own clock gate, enabled while
 it holds work. Synthesis may add data-enable gates. The test enable of every
@@ -252,7 +254,17 @@ with the north edge and one with the south edge, starting about 25 um from the
 west edge so that the intake's input registers can use the whole height of
 the west edge. In each row the macros stand in back-to-back pairs whose pin
 edges face a vertical channel of about 8 um, and every channel opens onto the
-logic band between the rows. Two 256x64 banks stack in one 84 um slot.
+logic band between the rows. The channel of the read-request bank and the
+first scatter-list bank is 12 um wide, because about 790 pins face it against
+540 to 560 in the others. Two 256x64 banks stack in one 84 um slot. Macros
+that stand back to back, and the two banks of a stack, keep at least 0.1 um
+apart. Their M4 obstructions count as wide metal, which needs 72 nm to the
+next obstruction and to the neighbour's supply stripes, and the first routing
+trial found that rule broken where banks stood 22 to 40 nm apart.
+
+Global placement keeps the cell density at most 35% in each channel's column,
+the whole core high, so that the channels' wires have room where they turn
+into the logic band. The cap is dropped after global placement.
 
 .. list-table::
    :header-rows: 1
@@ -284,9 +296,11 @@ RTL freeze.
 Power grid
 ----------
 
-The grid has M1 and M2 rails, M5 and M6 straps, M7 straps of the minimum
-width (0.032 um) on free M7 tracks only, and M8 and M9 straps that are the
-block's supply pins. The M7 straps are the only path from M8 down to M6, so
+The grid has M1 and M2 rails, M5 straps (0.12 um) and M6 straps (0.16 um)
+at a 5.4 um pitch, M7 straps of the minimum width (0.032 um) on free M7 tracks
+only, and M8 and M9 straps (1.6 um) that are the block's supply pins. The M6
+straps only pass current between the M5 and M7 straps that cross them a few
+microns apart, so they are kept narrow to leave M6 tracks to the signals. The M7 straps are the only path from M8 down to M6, so
 their number is sized for the drop. The macros' M4 supply stripes are crossed
 by M5 straps. The static IR drop must stay within 3% on each rail at the
 workload's power, with every SRAM counted at 1.5 mW.

@@ -37,13 +37,18 @@ foreach bank [concat {*}$north_row {*}$south_row] {
 # Even slots are mirrored (MY) with their pins east, odd slots stay R0 with
 # pins west. So every even slot and the next face one channel, and odd and even
 # slots stand back to back. Each pin edge is moved east onto the M5 pitch.
+# Back-to-back macros and the two banks of a WQE stack keep at least
+# $macro_gap apart, because their M4 obstructions count as wide metal and need
+# 72 nm from each other and from the neighbour's supply stripes.
 set track_dbu [expr {round(0.048 * $dbu)}]
 set pin_offset_dbu [expr {round(0.012 * $dbu)}]
 set halo_x_dbu [expr {round($macro_halo_x * $dbu)}]
 set halo_y_dbu [expr {round($macro_halo_y * $dbu)}]
+set gap_dbu [expr {round($macro_gap * $dbu)}]
+set stack_gap_dbu [expr {(($gap_dbu + $track_dbu - 1) / $track_dbu) * $track_dbu}]
 proc place_macro_row {slots edge} {
-  global block dbu banks bank_masters core_llx core_lly core_ury macro_west_offset macro_channel
-  global track_dbu pin_offset_dbu halo_x_dbu halo_y_dbu
+  global block dbu banks bank_masters core_llx core_lly core_ury macro_west_offset macro_channels
+  global track_dbu pin_offset_dbu halo_x_dbu halo_y_dbu gap_dbu stack_gap_dbu
   set x [expr {round(($core_llx + $macro_west_offset) * $dbu)}]
   set index 0
   foreach slot $slots {
@@ -55,6 +60,9 @@ proc place_macro_row {slots edge} {
     if {$orient eq "R0"} {
       set x [expr {(($x + $track_dbu - 1) / $track_dbu) * $track_dbu}]
     } else {
+      if {$index > 0} {
+        incr x $gap_dbu
+      }
       set edge_x [expr {$x + $width - 2 * $pin_offset_dbu}]
       set x [expr {(($edge_x + $track_dbu - 1) / $track_dbu) * $track_dbu + 2 * $pin_offset_dbu - $width}]
     }
@@ -65,10 +73,11 @@ proc place_macro_row {slots edge} {
         continue
       }
       set inst [dict get $banks $bank]
+      set offset [expr {$level * ($height + $stack_gap_dbu)}]
       if {$edge eq "north"} {
-        set y [expr {round($core_ury * $dbu) - ($level + 1) * $height}]
+        set y [expr {round($core_ury * $dbu) - $offset - $height}]
       } else {
-        set y [expr {round($core_lly * $dbu) + $level * $height}]
+        set y [expr {round($core_lly * $dbu) + $offset}]
       }
       place_macro -macro_name [$inst getName] -orientation $orient -exact \
         -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
@@ -78,7 +87,7 @@ proc place_macro_row {slots edge} {
     }
     set x [expr {$x + $width}]
     if {$index % 2 == 0} {
-      set x [expr {$x + round($macro_channel * $dbu)}]
+      set x [expr {$x + round([lindex $macro_channels [expr {$index / 2}]] * $dbu)}]
     }
     incr index
   }
@@ -105,4 +114,29 @@ puts [format "Macro rows end at x = %.2f um, logic band y = %.2f to %.2f um (%.2
   $rows_end $band_low $band_high [expr {$band_high - $band_low}]]
 if {$band_high - $band_low < 20.0 || $rows_end > $core_urx - 20.0} {
   error "the core is too small for the macro rows"
+}
+
+# Cap the cell density in line with each channel
+# The channels' wires turn into the logic band right in front of them, and
+# after the clock tree the global router overflowed there, in the band before
+# the read-request channel and at the mouth of a scatter-list channel. A cap
+# over each channel's column, the whole core high, leaves them room.
+set channel_density 35
+set columns {}
+dict for {bank inst} $banks {
+  set box [$inst getBBox]
+  if {[$box yMin] >= $middle_dbu} {
+    lappend columns [list [$box xMin] [$box xMax]]
+  }
+}
+set columns [lsort -integer -index 0 -unique $columns]
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+  set gap [expr {[lindex $east 0] - [lindex $west 1]}]
+  if {$gap < 4 * $dbu} {
+    continue
+  }
+  create_blockage -max_density $channel_density -region [list \
+    [expr {double([lindex $west 1]) / $dbu}] $core_lly [expr {double([lindex $east 0]) / $dbu}] $core_ury]
+  puts [format "Channel at x = %.2f to %.2f um, cell density at most %d%%" \
+    [expr {double([lindex $west 1]) / $dbu}] [expr {double([lindex $east 0]) / $dbu}] $channel_density]
 }

@@ -30,7 +30,9 @@ define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers -start
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# M6 straps only hand current between the crossing M5 and M7 straps, a few
+# microns apart, so they stay narrow and leave M6 tracks to the signals.
+add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width [expr {double($m7_width) / $dbu}] \
   -spacing [expr {double($m7_step - $m7_width) / $dbu}] \
   -pitch [expr {double($m7_pitch) / $dbu}] -offset $m7_offset

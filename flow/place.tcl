@@ -15,6 +15,15 @@ pad_wide_cells
 set initial [expr {[file exists flow/scan_stitch.tcl] ? "-skip_initial_place" : ""}]
 global_placement -timing_driven -routability_driven -density $place_density {*}$initial
 
+# Drop the density caps of the channels
+# They bind global placement only, and the placement check fails on the taps
+# beneath them.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
@@ -48,3 +57,4 @@ tee -file $pnr_dir/reports/place_checks.rpt {check_setup -verbose}
 
 write_db $pnr_dir/wseg.place.odb
 write_def $pnr_dir/wseg.place.def
+write_verilog $pnr_dir/wseg.place.v

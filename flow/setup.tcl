@@ -7,19 +7,27 @@ set netlist [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "bui
 set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraints/wseg_func.sdc"}]
 file mkdir $pnr_dir/reports
 
-set_thread_count 6
-
 # Floorplan targets
 set target_utilization 0.56
 set core_aspect 1.3
 set macro_west_offset 25.0
-set macro_channel 8.0
+# Channels after the even slots of each row, west to east. The read-request
+# bank and the first scatter-list bank bring about 790 pins to their channel,
+# against 540 to 560 elsewhere, so theirs is wider.
+set macro_channels {8.0 8.0 12.0 8.0 8.0}
+set macro_gap 0.1
 set macro_halo_x 2.0
 set macro_halo_y 2.16
-set place_density 0.60
+# Placement density
+# The cells fill 37% of the free core, and at a target of 0.60 they crowded
+# the logic band and the channel mouths. At 0.45 they spread over the band,
+# and global routing after the clock tree fell from about 1,800 tracks of
+# overflow to 80.
+set place_density 0.45
 
 # Routing layers
 set signal_layers M2-M7
+set route_adjustment 0.25
 set clock_trunk_layers M6-M7
 set supply_pin_layers {M8 M9}
 set reserved_track_layer M7
@@ -78,19 +86,10 @@ if {[info exists input_db]} {
 }
 
 # Read constraints
-if {[file exists $sdc_file]} {
-  read_sdc $sdc_file
-} else {
-  puts "WARNING: $sdc_file not found, timing is unconstrained"
+if {![file exists $sdc_file]} {
+  error "constraints $sdc_file not found"
 }
-
-# Leave scan_en out of setup repair when it is free
-# Its ring_clk input delay, a fifth of 4 ns, falls under the one-period bound
-# from ring_clk to core_clk and can never meet it. The enable is judged in
-# shift mode at 10 ns, and only its hold matters in the functional corners.
-if {[info exists ::env(WSEG_SCAN_EN_FREE)] && [llength [get_ports -quiet scan_en]]} {
-  set_false_path -setup -from [get_ports scan_en]
-}
+tee -variable sdc_text [list read_sdc $sdc_file]
 
 # Set wire parasitics
 # M8 and M9 get the extraction rules' resistance, because the platform leaves
@@ -102,6 +101,12 @@ set_wire_rc -clock -layer M5
 
 # Keep repair off the narrow cells
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+
+# Source the router's hooks
+if {[info exists ::env(PNR_HOOKS)]} {
+  source $::env(PNR_HOOKS)
+}
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
