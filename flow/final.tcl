@@ -29,11 +29,13 @@ set drc_count [drc_marker_count $pnr_dir/reports/final_drc.rpt]
 set antenna_count [check_antennas -report_file $pnr_dir/reports/final_antenna.rpt]
 puts $channel "drc_count $drc_count"
 puts $channel "antenna_count $antenna_count"
+layout_fault_lines $channel
 puts "Final checks: $drc_count routing violations, $antenna_count antenna violations"
 
 # Write the final design
 write_db $pnr_dir/wseg.final.odb
 write_def $pnr_dir/wseg.final.def
+write_verilog $pnr_dir/wseg.final.v
 
 # Report area, wire length and timing after routing
 tee -variable area_text {report_design_area}
@@ -41,9 +43,10 @@ puts $channel $area_text
 tee -variable length_text {report_wire_length -summary -detailed_route}
 puts $channel $length_text
 trunk_lines $channel
-routed_parasitics $channel
+routed_parasitics $channel final
 clock_lines $channel
 timing_lines $channel
+constraint_fault_lines $channel
 vt_lines $channel
 puts $channel "stage_seconds [expr {[clock seconds] - $stage_start}]"
 close $channel

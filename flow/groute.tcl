@@ -7,12 +7,12 @@ source flow/rules.tcl
 # Set layers and capacity
 set_routing_layers -signal $signal_layers
 route_clock_trunks
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # Route, keeping the result even where it overflows
 set report $pnr_dir/reports/groute.rpt
 tee -variable route_log {
-  global_route -allow_congestion -verbose \
+  global_route -allow_congestion -verbose -congestion_iterations 50 \
     -congestion_report_file $pnr_dir/reports/congestion.rpt
 }
 

@@ -45,6 +45,15 @@ proc vt_lines {channel} {
   return $share
 }
 
+# Read a clock pin's arrival, midway between early and late
+proc clock_arrival {pin clock_name corner} {
+  tee -quiet -variable text "report_arrival -scene $corner -digits 3 [list [get_full_name $pin]]"
+  if {![regexp "\\($clock_name \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $text -> early late]} {
+    error "no arrival read at [get_full_name $pin]"
+  }
+  return [expr {($early + $late) / 2}]
+}
+
 # Measure clock arrival at the registers
 # Flip-flops and macros count, clock gates don't, since a gate sits a level
 # above the registers that it feeds. A register's arrival is taken midway
@@ -83,11 +92,15 @@ proc clock_lines {channel} {
         }
       }
       set mean [expr {$total / [llength $pins]}]
+      set macro_low 0.0
+      set macro_high 0.0
       foreach time $macro_times {
         set macro_offset [expr {max($macro_offset, abs($time - $mean))}]
+        set macro_low [expr {min($macro_low, $time - $mean)}]
+        set macro_high [expr {max($macro_high, $time - $mean)}]
       }
-      puts $channel [format "clock %s %s insertion_ps %.1f to %.1f mean %.1f skew_ps %.1f macro_offset_ps %.1f" \
-        $name $corner $low $high $mean [expr {$high - $low}] $macro_offset]
+      puts $channel [format "clock %s %s insertion_ps %.1f to %.1f mean %.1f skew_ps %.1f macro_offset_ps %.1f macro_range_ps %.1f %.1f" \
+        $name $corner $low $high $mean [expr {$high - $low}] $macro_offset $macro_low $macro_high]
       puts [format "Clock %s at %s: insertion %.1f to %.1f ps (mean %.1f), skew %.1f ps, macros within %.1f ps of the mean" \
         $name $corner $low $high $mean [expr {$high - $low}] $macro_offset]
     }
@@ -183,7 +196,7 @@ proc trunk_lines {channel} {
 # Load parasitics of the routed wires
 # Extraction refuses a layout with shorts. The global routes' estimate then
 # stands in, and the report says so.
-proc routed_parasitics {channel} {
+proc routed_parasitics {channel stage} {
   global platform_dir
   if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
     set source global_routing
@@ -195,6 +208,99 @@ proc routed_parasitics {channel} {
     puts $channel "parasitics estimated_from_$source"
     return 0
   }
+  # Hand the extraction to the timer through a SPEF, which the timer reads
+  # for both corners
+  set spef [file join $::pnr_dir wseg.$stage.spef]
+  write_spef $spef
+  read_spef $spef
   puts $channel "parasitics extracted"
   return 1
+}
+
+# Count the layout faults that the flow check holds to the pending list
+# Macros must be fixed, upright, inside the core, on the manufacturing grid
+# and apart. Every supply pin must sit on a supply net, and every signal net
+# with two or more pins must have wires.
+proc layout_fault_lines {channel} {
+  global block
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set core [$block getCoreArea]
+  set illegal 0
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lassign [$inst getLocation] x y
+    set fault ""
+    if {![$inst isFixed]} {
+      set fault "not fixed"
+    } elseif {[$inst getOrient] ni {R0 MY}} {
+      set fault "turned [$inst getOrient]"
+    } elseif {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+              || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      set fault "outside the core"
+    } elseif {$x % $grid != 0 || $y % $grid != 0} {
+      set fault "off the manufacturing grid"
+    }
+    foreach {other other_box} $boxes {
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax]
+          && [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        set fault "overlaps $other"
+      }
+    }
+    lappend boxes [$inst getName] $box
+    if {$fault ne ""} {
+      puts "Macro [$inst getName]: $fault"
+      incr illegal
+    }
+  }
+  puts $channel "illegal_macros $illegal"
+
+  set unconnected 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne [[$iterm getMTerm] getSigType]} {
+        incr unconnected
+      }
+    }
+  }
+  puts $channel "unconnected_supply $unconnected"
+
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      if {$unrouted < 5} {
+        puts "Net [$net getName] has no wires"
+      }
+      incr unrouted
+    }
+  }
+  puts $channel "unrouted_nets $unrouted"
+  puts "Layout faults: $illegal illegal macros, $unconnected unconnected supply pins, $unrouted unrouted nets"
+}
+
+# Count the constraint faults
+# A name in the constraints that matches nothing is reported as not found on
+# reading, and every line of the timer's setup check is an unconstrained
+# endpoint, a missing delay or a loop.
+proc constraint_fault_lines {channel} {
+  global sdc_text
+  set warnings [regexp -all -line -nocase {^.*not found.*$} $sdc_text]
+  tee -variable setup_text {check_setup -verbose}
+  set setup_lines [llength [regexp -all -inline -line {^\s*\S.*$} $setup_text]]
+  puts $channel "sdc_unmatched $warnings"
+  puts $channel "check_setup_lines $setup_lines"
+  puts "Constraints: $warnings names matched nothing, $setup_lines lines from the setup check"
 }

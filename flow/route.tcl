@@ -13,20 +13,32 @@ set channel [open $report w]
 # Set layers and capacity
 set_routing_layers -signal $signal_layers
 route_clock_trunks
-set_global_routing_layer_adjustment $signal_layers 0.25
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
 
 # Route globally
 # A route that overflows is kept long enough to write its guides and the
 # congestion report, which the congestion map is drawn from, and then stops
 # the stage.
 set congestion_file $pnr_dir/reports/route_congestion.rpt
-tee -variable route_log [list global_route -allow_congestion -verbose \
+tee -variable route_log [list global_route -allow_congestion -verbose -congestion_iterations 50 \
   -congestion_report_file $congestion_file]
 write_guides $pnr_dir/wseg.route.guide
+# Stop on any gcell edge with more wires than tracks
+# The overflow of the congestion table counts against the capacity less the
+# quarter kept for the detailed router, and the global router leaves a few
+# tracks of it wherever the density is highest. An edge short of its real
+# tracks stops the stage. Where the router can't tell those apart, the table's
+# overflow stops it.
 set overflow [congestion_lines $channel $route_log]
-if {$overflow > 0} {
+if {[llength [info procs edges_short_of_tracks]]} {
+  set short [edges_short_of_tracks $route_log]
+} else {
+  set short $overflow
+}
+puts $channel "edges_short $short"
+if {$short > 0} {
   close $channel
-  error "global route left $overflow tracks of overflow"
+  error "global route left $short gcell edges short of tracks"
 }
 
 # Repair timing on the global routes
@@ -36,7 +48,12 @@ timing_lines $channel
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5
+# Free the delay cells for hold repair only
+# Each SRAM input needs about 50 ps more hold than a register, and a delay
+# cell gives it with fewer cells than buffers do.
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin 5
+set_dont_use $hold_cells
 pad_wide_cells
 detailed_placement
 check_placement
@@ -78,7 +95,7 @@ write_def $pnr_dir/wseg.route.def
 tee -variable length_text {report_wire_length -summary -detailed_route}
 puts $channel $length_text
 trunk_lines $channel
-routed_parasitics $channel
+routed_parasitics $channel route
 puts $channel "# detailed route"
 clock_lines $channel
 timing_lines $channel

@@ -109,11 +109,23 @@ proc clock_trunk_nets {} {
 }
 
 # Keep clock trunks on M6 and M7
+# The layer range of clock nets binds the global router only. Where the
+# router offers a setting for single nets, it holds the trunks in detailed
+# routing and repair too.
 proc route_clock_trunks {} {
   global clock_trunk_layers
   mark_clock_nets
-  set trunks [llength [clock_trunk_nets]]
+  set trunks [clock_trunk_nets]
   set_routing_layers -clock $clock_trunk_layers
-  puts "Clock trunks on $clock_trunk_layers: $trunks nets"
-  return $trunks
+  if {[llength [info procs hold_net_layers]]} {
+    set names {}
+    foreach net $trunks {
+      lappend names [$net getName]
+    }
+    hold_net_layers $names $clock_trunk_layers
+  } else {
+    puts "WARNING: no setting for single nets, the trunks' layers bind global routing only"
+  }
+  puts "Clock trunks on $clock_trunk_layers: [llength $trunks] nets"
+  return [llength $trunks]
 }
