@@ -1,0 +1,108 @@
+# Layout checks
+
+PNR_DIR ?= build/pnr
+CHECK_DIR ?= build/checks
+BAD_DIR ?= $(CHECK_DIR)/bad
+CHECK_THREADS ?= 4
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+export CHECK_THREADS
+
+# Read the router's command line, once
+ifndef run_router
+include tools/pnr.mk
+endif
+
+LAYOUT_CHECKS = clock-check vt-check outline-check rule-check
+
+.PHONY: layout-checks layout-checks-bad $(LAYOUT_CHECKS)
+
+# Run every check, each one even when another fails
+layout-checks:
+	@status=0; for check in $(LAYOUT_CHECKS); do \
+	  $(MAKE) --no-print-directory -f flow/checks.mk $$check || status=1; \
+	done; exit $$status
+
+# Hold the router to the checks' thread count
+clock-check rule-check layout-checks-bad: PNR_THREADS = $(CHECK_THREADS)
+
+# Measure clock insertion delay, skew and slew on the routed wires
+clock-check:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/clocks.rpt
+	@echo "clock-check: $(PNR_DIR)/wseg.final.odb, log in $(CHECK_DIR)/clocks.log"
+	@status=0; \
+	( CLOCK_DB=$(PNR_DIR)/wseg.final.odb CHECK_DIR=$(CHECK_DIR) CLOCK_REPORT=$(CHECK_DIR)/clocks.rpt \
+	  $(call run_router,scripts/check_clocks.tcl,$(CHECK_DIR)/clocks.log) ) > /dev/null || status=1; \
+	if [ -f $(CHECK_DIR)/clocks.rpt ]; then grep -v '^  sram' $(CHECK_DIR)/clocks.rpt; else tail -30 $(CHECK_DIR)/clocks.log; fi; \
+	exit $$status
+
+# Count the SLVT share of the final cells
+vt-check:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/check_vt.py vt --def $(PNR_DIR)/wseg.final.def --report $(CHECK_DIR)/vt.rpt
+
+# Measure the starting utilization and outline of the scan netlist
+outline-check:
+	@mkdir -p $(CHECK_DIR)
+	$(PYTHON) scripts/check_vt.py outline --def $(PNR_DIR)/wseg.floorplan.def \
+	  --placed $(PNR_DIR)/wseg.place.def --floorplan $(PNR_DIR)/reports/floorplan.rpt \
+	  --report $(CHECK_DIR)/outline.rpt
+
+# Check reserved tracks, clock trunk layers and padding in the database and the GDS
+# Both halves run, and the target fails if either does.
+rule-check:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/rules.rpt
+	@echo "rule-check: $(PNR_DIR)/wseg.final.odb, log in $(CHECK_DIR)/rules.log"
+	@status=0; \
+	( RULE_DB=$(PNR_DIR)/wseg.final.odb RULE_REPORT=$(CHECK_DIR)/rules.rpt \
+	  $(call run_router,scripts/check_rules.tcl,$(CHECK_DIR)/rules.log) ) > /dev/null || status=1; \
+	if [ -f $(CHECK_DIR)/rules.rpt ]; then cat $(CHECK_DIR)/rules.rpt; else tail -30 $(CHECK_DIR)/rules.log; fi; \
+	echo "rule-check: $(PNR_DIR)/wseg.final.gds"; \
+	$(KLAYOUT_PYTHON) scripts/check_gds_rules.py --gds $(PNR_DIR)/wseg.final.gds \
+	  --report $(CHECK_DIR)/gds_rules.rpt || status=1; \
+	exit $$status
+
+# $(call expect_failure,TARGET,FOLDER)
+# TARGET must fail on the bad copy in FOLDER, and its reports there must hold
+# every line of FOLDER/expected.txt.
+expect_failure = \
+  if $(MAKE) --no-print-directory -f flow/checks.mk $(1) PNR_DIR=$(2) CHECK_DIR=$(2) > $(2)/check.out 2>&1; then \
+    echo "$(1) passed a bad input"; exit 1; \
+  fi; \
+  while read -r line; do \
+    cat $(2)/*.rpt $(2)/*_offenders.txt 2> /dev/null | grep -qF -- "$$line" \
+      || { echo "$(1) failed, but not with '$$line'"; tail -20 $(2)/check.out; exit 1; }; \
+  done < $(2)/expected.txt; \
+  echo "$(1) failed on the bad copy as it must: $$(grep -h '^FAIL' $(2)/*.rpt | tr '\n' ' ')"
+
+# Run each check on a bad copy of its input
+# The copies are made from PNR_DIR at run time, each in its own folder.
+layout-checks-bad:
+	@rm -rf $(BAD_DIR)
+	@mkdir -p $(BAD_DIR)/clocks $(BAD_DIR)/vt $(BAD_DIR)/outline/reports $(BAD_DIR)/rules
+	@echo "bad copy for clock-check: the west half's clock buffers made RVT"
+	@CLOCK_DB=$(PNR_DIR)/wseg.final.odb CLOCK_MUTATE=$(BAD_DIR)/clocks \
+	  $(call run_router,scripts/check_clocks.tcl,$(BAD_DIR)/clocks/mutate.log)
+	@echo skew_core_clk_slow > $(BAD_DIR)/clocks/expected.txt
+	@$(call expect_failure,clock-check,$(BAD_DIR)/clocks)
+	@echo "bad copy for vt-check: three in ten RVT cells made SLVT"
+	@$(PYTHON) scripts/check_vt.py vt --def $(PNR_DIR)/wseg.final.def --report /dev/null \
+	  --mutate $(BAD_DIR)/vt/wseg.final.def
+	@echo "FAIL slvt_share" > $(BAD_DIR)/vt/expected.txt
+	@$(call expect_failure,vt-check,$(BAD_DIR)/vt)
+	@echo "bad copy for outline-check: the top fifth of the rows dropped"
+	@$(PYTHON) scripts/check_vt.py outline --def $(PNR_DIR)/wseg.floorplan.def --report /dev/null \
+	  --mutate $(BAD_DIR)/outline/wseg.floorplan.def
+	@ln -s $(abspath $(PNR_DIR)/wseg.place.def) $(BAD_DIR)/outline/wseg.place.def
+	@ln -s $(abspath $(PNR_DIR)/reports/floorplan.rpt) $(BAD_DIR)/outline/reports/floorplan.rpt
+	@echo "FAIL utilization aspect" > $(BAD_DIR)/outline/expected.txt
+	@$(call expect_failure,outline-check,$(BAD_DIR)/outline)
+	@echo "bad copy for rule-check: a box on a reserved track, a stray trunk wire, a cell against its neighbour"
+	@RULE_DB=$(PNR_DIR)/wseg.final.odb RULE_MUTATE=$(BAD_DIR)/rules \
+	  $(call run_router,scripts/check_rules.tcl,$(BAD_DIR)/rules/mutate.log)
+	@$(KLAYOUT_PYTHON) scripts/check_gds_rules.py --gds $(PNR_DIR)/wseg.final.gds --report /dev/null \
+	  --mutate $(BAD_DIR)/rules/wseg.final.gds
+	@cat $(BAD_DIR)/rules/rules_expected.txt $(BAD_DIR)/rules/gds_rules_expected.txt > $(BAD_DIR)/rules/expected.txt
+	@$(call expect_failure,rule-check,$(BAD_DIR)/rules)
