@@ -10,16 +10,20 @@ include tools/synth.mk
 include model/refcheck.mk
 include murphi/model.mk
 include tools/sim.mk
+include flow/checks.mk
 
-.PHONY: help ci bench unit-tests layout flow-check place-check early
+.PHONY: help ci bench unit-tests layout flow-check place-check early own-checks signoff
 
 help:
 	@echo "make ci          what CI runs: bench and mutants, model tests, layout, flow, floorplan and early checks"
 	@echo "make bench       sign-off lock, design, bench, coverage and mutants"
 	@echo "make synth       synthesis into build/syn"
 	@echo "make equivalence equivalence of the synthesized netlist with the RTL"
-	@echo "make layout      floorplan, placement, global route and picture into build/pnr"
+	@echo "make layout      floorplan to routed database and GDS, with pictures, into build/pnr"
 	@echo "make early       early sign-off on the placed DEF"
+	@echo "make layout-checks clock skew and slew, SLVT share, outline and manufacturing rules on the layout"
+	@echo "make equivalence-layout equivalence of the layout's netlist with the RTL"
+	@echo "make signoff     the whole sign-off and every own check on the layout, from a clean checkout"
 	@echo "make refcheck    testbench against the reference model on tests/cases"
 	@echo "make model       Murphi models of ordering and the context pipeline (outside CI)"
 	@echo "make scan-shift  shift a pattern through every scan chain of the layout's netlist"
@@ -33,9 +37,9 @@ bench:
 # Reference model unit tests
 unit-tests: refmodel-test
 
-# Layout through global route
+# Layout at full size, through detailed routing to the GDS
 layout: synth
-	$(MAKE) -f flow/flow.mk groute picture
+	$(MAKE) -f flow/flow.mk groute final picture
 
 # Flow reports against the pending list
 flow-check: layout
@@ -49,6 +53,22 @@ place-check: layout
 early: layout
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early
 
+# Own checks of the layout
+own-checks: layout
+	$(MAKE) layout-checks
+	$(MAKE) scan-shift
+	$(MAKE) xcheck
+	$(MAKE) xcheck-gates
+	$(MAKE) equivalence-layout
+
+# Whole sign-off, then the own checks
+# Both run, and the target fails if either does.
+signoff: layout
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 ci:
 	@echo "ci: bench, coverage and mutants"
 	$(MAKE) bench
@@ -56,10 +76,17 @@ ci:
 	$(MAKE) unit-tests
 	@echo "ci: synthesis and equivalence"
 	$(MAKE) equivalence
+	@echo "ci: four-state simulation of the RTL"
+	$(MAKE) xcheck
 	@echo "ci: layout at full size"
 	$(MAKE) layout
 	$(MAKE) flow-check
 	$(MAKE) place-check
+	@echo "ci: own checks of the layout"
+	$(MAKE) layout-checks
+	$(MAKE) scan-shift
+	$(MAKE) xcheck-gates
+	$(MAKE) equivalence-layout
 	@echo "ci: early sign-off on the placed design"
 	$(MAKE) early
 	@echo "ci: done"

@@ -18,6 +18,17 @@ def read_pending(path):
     return rows
 
 
+FINAL_COUNTS = [
+    ("drc_count", "flow_drc"),
+    ("antenna_count", "flow_antenna"),
+    ("illegal_macros", "flow_macros"),
+    ("unconnected_supply", "flow_supply"),
+    ("unrouted_nets", "flow_unrouted"),
+    ("sdc_unmatched", "flow_constraints"),
+    ("check_setup_lines", "flow_constraints"),
+]
+
+
 def figure(text, name, path):
     found = re.findall(rf"^{name}\s+(\S+)\s*$", text, re.M)
     if not found:
@@ -32,11 +43,13 @@ def main():
     parser.add_argument("--stage", action="append", default=[], help="stage whose report to hold, e.g. place, groute")
     args = parser.parse_args()
     reports = pathlib.Path(args.reports)
-    stages = args.stage or ["place", "groute"]
+    stages = args.stage or ["place", "groute", "cts", "route", "final"]
     misses = {}
     faults = []
 
-    # Read each stage's slack
+    # Read each stage's figures
+    # A stage's last value of a figure counts, so the lines after repair win
+    # over those before it.
     for stage in stages:
         path = reports / f"{stage}.rpt"
         print(f"check_flow: reading {path}")
@@ -50,6 +63,17 @@ def main():
         if worst < 0:
             misses.setdefault("flow_setup_slack", []).append(f"{stage} {worst} ps")
 
+        # Read hold slack after the clock tree
+        if stage in ("cts", "route", "final"):
+            try:
+                hold = figure(text, "hold_wns_ps", path)
+            except ValueError as error:
+                faults.append(str(error))
+            else:
+                print(f"check_flow: {stage} worst hold slack {hold} ps")
+                if hold < 0:
+                    misses.setdefault("flow_hold_slack", []).append(f"{stage} {hold} ps")
+
         # Read the global route overflow
         if stage == "groute":
             rows = re.findall(r"^Total\s+\d+\s+\d+\s+\S+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)", text, re.M)
@@ -59,7 +83,33 @@ def main():
                 overflow = int(rows[-1][2])
                 print(f"check_flow: global route overflow {overflow} tracks")
                 if overflow > 0:
-                    misses.setdefault("flow_overflow", []).append(f"{overflow} tracks")
+                    misses.setdefault("flow_overflow", []).append(f"{stage} {overflow} tracks")
+        # Hold the routing stage to no edge short of tracks, and list its
+        # overflow against the adjusted capacity
+        if stage == "route":
+            try:
+                overflow = figure(text, "overflow", path)
+                short = figure(text, "edges_short", path)
+            except ValueError as error:
+                faults.append(str(error))
+            else:
+                print(f"check_flow: route overflow {overflow:.0f} tracks, {short:.0f} gcell edges short of tracks")
+                if overflow > 0:
+                    misses.setdefault("flow_overflow", []).append(f"{stage} {overflow:.0f} tracks")
+                if short > 0:
+                    faults.append(f"{path}: {short:.0f} gcell edges short of tracks")
+
+        # Read the layout and constraint faults of the final database
+        if stage == "final":
+            for name, key in FINAL_COUNTS:
+                try:
+                    count = figure(text, name, path)
+                except ValueError as error:
+                    faults.append(str(error))
+                    continue
+                print(f"check_flow: final {name} {count:.0f}")
+                if count > 0:
+                    misses.setdefault(key, []).append(f"{name} {count:.0f}")
 
     # Read the constraint check of the placed design
     path = reports / "place_checks.rpt"
