@@ -7,8 +7,10 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 file mkdir $out_dir
 set_thread_count $threads
 
-# Read the slow corner, LVT first
-foreach flavour {LVT RVT SLVT} {
+# Read the slow corner
+# LVT is the base flavour and SLVT serves the paths that need it. RVT is left
+# out, so that no path settles on the slowest cells.
+foreach flavour {LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
   }
