@@ -101,8 +101,8 @@ $(PNR_DIR)/wseg.route.odb: $(PNR_DIR)/route.inputs
 $(PNR_DIR)/wseg.route.def: $(PNR_DIR)/wseg.route.odb
 
 # Congestion map of the last global route, also of one that stopped on overflow
-congestion: $(PNR_DIR)/wseg.cts.def
-	python3 flow/congestion.py --guides $(PNR_DIR)/wseg.route.guide --def $< \
+congestion: $(PNR_DIR)/wseg.cts.odb
+	python3 flow/congestion.py --guides $(PNR_DIR)/wseg.route.guide --def $(PNR_DIR)/wseg.cts.def \
 	  --report $(REPORTS_DIR)/route_congestion.rpt --png $(PNR_DIR)/wseg.route_congestion.png
 
 # Fill, checks and the final database
@@ -115,24 +115,24 @@ $(PNR_DIR)/wseg.final.odb: $(PNR_DIR)/final.inputs
 $(PNR_DIR)/wseg.final.def: $(PNR_DIR)/wseg.final.odb
 
 # GDS from the final DEF and the kit's cell layouts, with a picture
-$(PNR_DIR)/wseg.final.gds: $(PNR_DIR)/wseg.final.def flow/gds.py
+$(PNR_DIR)/wseg.final.gds: $(PNR_DIR)/wseg.final.odb flow/gds.py
 	@echo "gds: $@"
-	@$(KLAYOUT_PYTHON) flow/gds.py --def $< --gds $@ --png $(PNR_DIR)/wseg.final.png \
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(PNR_DIR)/wseg.final.def --gds $@ --png $(PNR_DIR)/wseg.final.png \
 	  > $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -4 $(LOG_DIR)/gds.log
 
 $(PNR_DIR)/wseg.final.png: $(PNR_DIR)/wseg.final.gds
 
 # Picture of the placement
-$(PNR_DIR)/wseg.place.png: $(PNR_DIR)/wseg.place.def flow/picture.tcl
+$(PNR_DIR)/wseg.place.png: $(PNR_DIR)/wseg.place.odb flow/picture.tcl
 	@echo "picture: $@"
-	@PICTURE_DEF=$< PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
+	@PICTURE_DEF=$(PNR_DIR)/wseg.place.def PICTURE_PNG=$(abspath $@) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(LOG_DIR)/picture.log 2>&1 \
 	  || { tail -20 $(LOG_DIR)/picture.log; exit 1; }
 
 # Floorplan targets on the placed design
-check: $(PNR_DIR)/wseg.place.def
-	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/wseg.floorplan.def --chains $(REPORTS_DIR)/scan_chains.txt $<
+check: $(PNR_DIR)/wseg.place.odb
+	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/wseg.floorplan.def --chains $(REPORTS_DIR)/scan_chains.txt $(PNR_DIR)/wseg.place.def
 
 clean:
 	rm -rf $(PNR_DIR)

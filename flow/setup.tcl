@@ -100,7 +100,10 @@ set_layer_rc -layer M9 -resistance 8.9e-3
 set_wire_rc -clock -layer M5
 
 # Keep repair off the narrow cells
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+# LVT is the base flavour and SLVT serves the critical paths, as in
+# synthesis. Hold repair alone may take RVT delay cells, which give the most
+# delay per cell.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R}
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # Source the router's hooks

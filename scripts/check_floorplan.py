@@ -211,8 +211,10 @@ def check_macros(checker, layout, sizes, settings):
         if counts.get(master, 0) != planned:
             faults.append(f"{counts.get(master, 0)} {master} macros placed, the plan has {planned}")
 
-    # Each column of a row reaches its core edge through abutting macros
+    # Each column of a row reaches its core edge through stacked macros, which
+    # stand at most the stacking gap (the macro gap on the M4 pitch) apart
     middle = (core[1] + core[3]) / 2
+    stack_gap = round((float(settings["macro_gap"]) + 0.048) * layout.units)
     for name, box in boxes.items():
         north = box[1] > middle
         edge = box[3] if north else box[1]
@@ -220,9 +222,9 @@ def check_macros(checker, layout, sizes, settings):
             neighbour = None
             for other, other_box in boxes.items():
                 if other_box[0] < box[2] and other_box[2] > box[0]:
-                    if north and other_box[1] == edge:
+                    if north and 0 <= other_box[1] - edge <= stack_gap:
                         neighbour = other_box[3]
-                    if not north and other_box[3] == edge:
+                    if not north and 0 <= edge - other_box[3] <= stack_gap:
                         neighbour = other_box[1]
             if neighbour is None:
                 break

@@ -18,6 +18,10 @@ def read_pending(path):
     return rows
 
 
+# Stages before the routing stage's repair are held to within 5% of the
+# 851 ps period, the routed ones to no negative slack.
+SETUP_BOUNDS = {"place": -42.5, "groute": -42.5, "cts": -42.5}
+
 FINAL_COUNTS = [
     ("drc_count", "flow_drc"),
     ("antenna_count", "flow_antenna"),
@@ -59,8 +63,9 @@ def main():
         except (OSError, ValueError) as error:
             faults.append(f"cannot read the {stage} report: {error}")
             continue
-        print(f"check_flow: {stage} worst setup slack {worst} ps")
-        if worst < 0:
+        bound = SETUP_BOUNDS.get(stage, 0.0)
+        print(f"check_flow: {stage} worst setup slack {worst} ps, bound {bound} ps")
+        if worst < bound:
             misses.setdefault("flow_setup_slack", []).append(f"{stage} {worst} ps")
 
         # Read hold slack after the clock tree
