@@ -6,6 +6,9 @@ import sys
 
 import klayout.db as db
 
+# Layer that the platform's map gives cell and die outlines
+BOUNDARY_LAYER = 235
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -41,7 +44,9 @@ def main():
 
     # Replace the cells' LEF views by their layouts
     # Cells that the kit's GDS has take its layout. The SRAMs have none and
-    # keep their LEF abstract, pins and outline only.
+    # keep only their outline, as black boxes. Their LEF pins and supply
+    # stripes drawn in metal broke the deck's M4 width and spacing rules
+    # inside the abstract (24 nm pins 24 nm from the stripes).
     library = db.Layout()
     for path in cell_gds:
         library.read(path)
@@ -54,11 +59,14 @@ def main():
         if source is None:
             if cell.name in macros:
                 abstract.append(cell.name)
+                for index in layout.layer_indexes():
+                    if layout.get_info(index).layer != BOUNDARY_LAYER:
+                        cell.shapes(index).clear()
             continue
         cell.clear()
         cell.copy_tree(source)
         replaced += 1
-    print(f"gds: {replaced} cells from the kit's GDS, {len(abstract)} kept as LEF abstracts: {' '.join(sorted(abstract))}")
+    print(f"gds: {replaced} cells from the kit's GDS, {len(abstract)} kept as outlines: {' '.join(sorted(abstract))}")
 
     # Check that every placed cell has a view
     names = {layout.cell(inst.cell_index).name for inst in top.each_inst()}

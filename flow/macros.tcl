@@ -36,7 +36,10 @@ foreach bank [concat {*}$north_row {*}$south_row] {
 # Place one row
 # Even slots are mirrored (MY) with their pins east, odd slots stay R0 with
 # pins west. So every even slot and the next face one channel, and odd and even
-# slots stand back to back. Each pin edge is moved east onto the M5 pitch.
+# slots stand back to back. Each pin edge is moved east until the 24 nm pins
+# sit midway between M5 tracks. The router then reaches them along M4; pins
+# centred on M5 tracks took a via from above, which left M4 shapes narrower
+# than the deck's 44 nm.
 # Back-to-back macros and the two banks of a WQE stack keep at least
 # $macro_gap apart, because their M4 obstructions count as wide metal and need
 # 72 nm from each other and from the neighbour's supply stripes.
@@ -58,13 +61,13 @@ proc place_macro_row {slots edge} {
     set width [$master getWidth]
     set height [$master getHeight]
     if {$orient eq "R0"} {
-      set x [expr {(($x + $track_dbu - 1) / $track_dbu) * $track_dbu}]
+      set x [expr {(($x + $track_dbu - 1) / $track_dbu) * $track_dbu + $track_dbu / 2}]
     } else {
       if {$index > 0} {
         incr x $gap_dbu
       }
       set edge_x [expr {$x + $width - 2 * $pin_offset_dbu}]
-      set x [expr {(($edge_x + $track_dbu - 1) / $track_dbu) * $track_dbu + 2 * $pin_offset_dbu - $width}]
+      set x [expr {(($edge_x + $track_dbu - 1) / $track_dbu) * $track_dbu + 2 * $pin_offset_dbu - $width + $track_dbu / 2}]
     }
     set level 0
     foreach bank $slot {

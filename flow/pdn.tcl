@@ -33,9 +33,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # M6 straps only hand current between the crossing M5 and M7 straps, a few
 # microns apart, so they stay narrow and leave M6 tracks to the signals.
 add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
+# Run the M7 straps to the die edge. Trimmed to the outermost M8 straps they
+# ended on the last V7 cut, which then lacked the deck's 11 nm of M7 beyond it.
 add_pdn_stripe -grid core -layer M7 -width [expr {double($m7_width) / $dbu}] \
   -spacing [expr {double($m7_step - $m7_width) / $dbu}] \
-  -pitch [expr {double($m7_pitch) / $dbu}] -offset $m7_offset
+  -pitch [expr {double($m7_pitch) / $dbu}] -offset $m7_offset -extend_to_boundary
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 

@@ -24,6 +24,22 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# Buffer every port
+# Each port then meets one buffer next to its pin instead of the logic
+# behind it. The nets from the ports to their buffers are kept from repair,
+# which otherwise hung logic straight onto a port again.
+buffer_ports
+foreach port [get_ports *] {
+  set net [$block findNet [get_full_name $port]]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set master [[[lindex [$net getITerms] 0] getInst] getMaster]
+  if {[string match BUF* [$master getName]]} {
+    $net setDoNotTouch 1
+  }
+}
+
 # Repair slew, load and fanout
 estimate_parasitics -placement
 repair_design
