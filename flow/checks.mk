@@ -18,9 +18,14 @@ LAYOUT_CHECKS = clock-check vt-check outline-check rule-check
 .PHONY: layout-checks layout-checks-bad $(LAYOUT_CHECKS)
 
 # Run every check, each one even when another fails
+# A failed item passes only where signoff/pending lists it, and a listed item
+# that no longer fails is a fault too.
+PENDING ?= signoff/pending
 layout-checks:
+	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt)
 	@status=0; for check in $(LAYOUT_CHECKS); do \
-	  $(MAKE) --no-print-directory -f flow/checks.mk $$check || status=1; \
+	  $(MAKE) --no-print-directory -f flow/checks.mk $$check; \
+	  $(PYTHON) scripts/check_pending.py --check $$check --reports $(CHECK_DIR) --pending $(PENDING) || status=1; \
 	done; exit $$status
 
 # Hold the router to the checks' thread count

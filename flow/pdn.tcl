@@ -33,11 +33,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 # M6 straps only hand current between the crossing M5 and M7 straps, a few
 # microns apart, so they stay narrow and leave M6 tracks to the signals.
 add_pdn_stripe -grid core -layer M6 -width 0.160 -spacing 0.096 -pitch 5.4 -offset 0.513
-# Run the M7 straps to the die edge. Trimmed to the outermost M8 straps they
-# ended on the last V7 cut, which then lacked the deck's 11 nm of M7 beyond it.
 add_pdn_stripe -grid core -layer M7 -width [expr {double($m7_width) / $dbu}] \
   -spacing [expr {double($m7_step - $m7_width) / $dbu}] \
-  -pitch [expr {double($m7_pitch) / $dbu}] -offset $m7_offset -extend_to_boundary
+  -pitch [expr {double($m7_pitch) / $dbu}] -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.0
 
@@ -48,7 +46,10 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
+# The M7 straps end at the far edges of the outermost M8 straps, so the V7
+# arrays keep 19 of the 21 cuts that fit, centred. A full array put the last
+# cut on the strap's end, short of the deck's 11 nm of M7 beyond it.
+add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078} -max_rows 19
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join the macros' M4 stripes to the M5 straps
