@@ -81,3 +81,75 @@ decided something is beside this file.
      - 2,480; 439 in the trial
      - 24 router, 272 final (trial)
      - not reported
+   * - r08
+     - 90308bc
+     - clock tree, with the SRAMs on copied chains and then on the tree
+     - +9.4, then +3.3 after the tree
+     - 0 after the tree
+     - +6.2, then +5.7 after the tree
+     - 500, then 1,776 after the tree
+     -
+     - not reported
+   * - r09
+     - 90308bc
+     - global route after the tree, density 0.40 to 0.60 and reserve trials
+     - +17.5 after the tree at 0.45 (placed -24.2)
+     - not reported
+     - +5.0 after the tree at 0.45
+     - 80 at 0.45; 5 to 17 in the reserve trials
+     -
+     - not reported
+   * - r10
+     - 90308bc
+     - detailed route and GDS in trials past the gate
+     - +39.0 routed, extracted
+     - 0
+     - +8.1 routed (FF), extracted
+     - 80 (trial past the gate)
+     - 0 router, 0 final
+     - not reported
+   * - r11
+     - 90308bc
+     - whole flow and whole sign-off (LVT base)
+     - +33.0 routed, extracted; +39.4 by the sign-off
+     - 0
+     - +4.6 routed (FF); +1.6 by the sign-off
+     - 46, none short of tracks
+     - 0 router; 223 deck markers in sampled windows
+     - 15,806 cells (sign-off)
+   * - r12
+     - 90308bc
+     - whole flow; drc and electrical on their own
+     - +19.3 routed, extracted
+     - 0
+     - +2.5 routed (FF)
+     - 12, none short of tracks
+     - 0 router; 342 deck markers in sampled windows
+     - not reported
+   * - r13
+     - 90308bc
+     - whole flow; drc, lvs and electrical on their own
+     - +33.5 routed, extracted
+     - 0
+     - +5.5 routed (FF)
+     - 23, none short of tracks
+     - 0 router; 0 deck markers in sampled windows
+     - not reported
+   * - r14
+     - 90308bc
+     - r13's flow in ``build/pnr``, whole sign-off recorded
+     - +33.5 routed, extracted; +40.7 by the sign-off
+     - 0
+     - +5.5 routed (FF); +4.6 by the sign-off
+     - 23, none short of tracks
+     - 0 router; 0 deck markers beyond a stock block's (sampled windows)
+     - 16,005 cells (sign-off)
+   * - r15
+     - 90308bc
+     - whole flow, grid fixed; drawn-layout sign-off checks on their own
+     - +36.2 routed, extracted
+     - 0
+     - +6.6 routed (FF), extracted
+     - 29, none short of tracks
+     - 0 router; 0 deck markers beyond a stock block's (sampled windows)
+     - 15,951 (99,037 cells, fillers and taps aside)

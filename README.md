@@ -5,37 +5,70 @@ It takes sends, RDMA writes and read responses, cuts every message into DDP
 segments that each fill one TCP segment, and hands one 512-bit descriptor per
 segment to one of two TCP transmit engines, with one 64-bit completion per
 message. It is closed as one flat level on ASAP7 at 1.175 GHz, with 22 SRAM
-macros and about 73,000 instances at eight lanes. There is no hierarchy of
-hardened blocks, so flat timing across levels does not apply.
+macros and about 71,000 instances after synthesis at eight lanes.
 
-<img src="runs/wseg_place.png" alt="Placed layout (r06)" width="480">
+<img src="runs/wseg_place.png" alt="Placed layout (r15): macro rows north and south, logic band and lanes" width="480">
 
-**Status: not signed off.** The design is placed on its floorplan and
-globally routed. The clock-tree stage has run once (r07), but detailed
-routing, GDS and the whole sign-off have not run on the committed flow yet.
-The figures below come from run r06 (RTL of commit 64c1763, flow of commit
-e09e0bc, run as CI runs it) and from the sign-off command's bench checks in
-the same CI run. Runs are listed in `runs/runs.rst`.
+**Status: not signed off.** The design is routed to GDS at full size with no
+router violation. The whole sign-off has run twice, on r11 and on r14, and
+its checks of the drawn layout ran again on the final layout r15, which
+changed only the V7 arrays and the M7 strap ends of the grid. What the
+sign-off and the project's own checks still miss is listed in
+`signoff/pending` and below. The RTL is frozen (see below). The figures come
+from run r15 (RTL of commit 90308bc, flow of commit 17749b5), from the whole
+sign-off of r14 and from the sign-off command's bench checks. Runs are
+listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | WNS -14.9 ps after placement, -22.1 ps after global route, no repair yet | r06 |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +40.7 ps by the sign-off; +36.2 ps by the flow's timer on r15 | sign-off `slack` (r14), r15 final report |
+| Hold at FF | no violation | hold slack +4.6 ps by the sign-off; +6.6 ps by the flow's timer on r15 | sign-off `slack` (r14), r15 final report |
 | Latency, accepted request to first descriptor | at most 16 cycles | 13 cycles | bench `latency` |
 | Lane throughput on the workload | at least 95% | 99.96% (999.6 descriptors per 1,000 cycles, 8 lanes) | bench `workload` |
-| Instances | about 76,000 | 73,394 at `LANES` = 8 | r06 synthesis |
-| SLVT share | at most 25% | 6.7% after synthesis, 10.9% after the clock-tree repair | r06, r07 |
-| SRAM macros | 22 | 22 | r06 |
-| Starting utilization | 56% | 55.9% | r06 floorplan |
-| Outline | about 1.3:1 | core 300.672 x 231.120 um (1.30:1) | r06 floorplan |
-| Global-route overflow | none before detailed routing | 157 tracks | r06 |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30, 16 of 20 | sign-off `mutants` |
+| Instances | about 76,000 | 71,046 after synthesis; 99,037 routed, fillers and taps aside | synthesis report, r15 `make vt-check` |
+| SLVT share | at most 25% | 6.4% after synthesis, 8.9% routed | r15 |
+| SRAM macros | 22 | 22 | r15 |
+| Starting utilization | 56% | 55.79% | r15, `make outline-check` |
+| Outline | about 1.3:1 | core 300.672 x 231.120 um (1.30:1) | r15, `make outline-check` |
+| Clock skew, SRAM clock pins included | at most 60 ps | 46.8 ps at SS, 28.0 ps at FF (core_clk); 47.2 ps by the sign-off | r15 `make clock-check`, sign-off `clocks` (r14) |
+| Clock-pin slew | at most 60 ps | 34.0 ps at SS | r15, `make clock-check` |
+| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 29 tracks over the routing reserve (listed) | r15 |
+| Router violations | none | 0 | r15 |
+| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r15) |
+| Static IR drop | at most 3% per rail | 1.29% (9.0 mV), static, SRAM power estimated | sign-off `ir` (r15) |
+| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | no shape on a reserved track, no padding fault; one trunk net runs 0.56 um on M2 between two abutting buffers (listed) | r15, `make rule-check` |
+| Scan chains | 17, every flip-flop | 17 chains, 20,977 flip-flops, shift test passes on every chain | r15, `make scan-shift` |
+| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0, in 101 s | r15, `make equivalence-layout` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (listed), 16 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | pass | sign-off `coverage` |
-| Static IR drop | at most 3% per rail | not measured yet | |
-| Clock skew | at most 60 ps | 58.8 ps at SS, 39.5 ps at FF, by the stage's own report | r07 |
-| Hold at FF | no violation | +5.3 ps after the clock-tree repair, before routing | r07 |
-| Sign-off | SIGNOFF PASS at both corners | lock, design, bench, coverage and early checks pass | |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF OPEN: 27 checks pass, mutants open and listed | sign-off, r14 |
 
-Every miss above is listed in `signoff/pending` with its figure.
+Every miss above is listed in `signoff/pending` with its figure. The global
+router keeps a quarter of each layer's tracks for detailed routing, and
+leaves 3 to 46 tracks of overflow against that reduced capacity at every
+setting tried (r09 to r15), with no edge short of its real tracks; detailed
+routing then ends with no violation. The routing stage therefore stops only
+on an edge short of tracks, and lists the rest. The deck's DRC runs on a
+random fifth of the die's windows (149 of 744), so the rest of the die was
+not checked by it.
+
+The block is closed as one flat level. There is no hierarchy of hardened
+blocks, so flat timing across levels does not apply.
+
+### RTL freeze
+
+The RTL is frozen from commit 17749b5, on the RTL of commit 90308bc. The
+outline that 56% starting utilization and 1.3:1 give, measured by
+`make outline-check` on the scan netlist and the macros, is fixed from now
+on:
+
+| | Width (um) | Height (um) | Area (um2) |
+| --- | --- | --- | --- |
+| Die | 304.128 | 235.440 | 71,603.9 |
+| Core | 300.672 | 231.120 | 69,491.3 |
+
+Later RTL changes need a reason from a report, a review or a failing test,
+named in their commit message.
 
 ## Layout of the repository
 
@@ -66,16 +99,26 @@ The test command, which CI runs, is:
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the reference model's unit tests, synthesis and its equivalence with
-the RTL, floorplan, placement and global route at full size, the flow report
-check against `signoff/pending`, the floorplan check and the early sign-off
-on the placed DEF. It takes about 20 minutes on 15 cores. Other targets:
+the RTL, the four-state run of the RTL, the layout at full size from the
+floorplan through detailed routing and the GDS, the flow report check against
+`signoff/pending`, the floorplan and scan check, the layout checks (clock
+tree, SLVT share, outline, manufacturing rules), the scan shift through every
+chain, the four-state run and the equivalence of the routed netlist, and the
+early sign-off on the placed DEF. It took 37 minutes (2,195 s) from a fresh clone with an empty HOME on 15 cores, beside two sign-off runs.
+`make signoff` runs the whole sign-off and every own check of the layout
+from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
 | Target | What it does |
 | --- | --- |
 | `make bench` | sign-off lock, design, bench, coverage and mutants, into `build/signoff-bench` |
 | `make synth` | synthesis into `build/syn` |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
-| `make layout` | floorplan, placement, global route and picture into `build/pnr` |
+| `make layout` | floorplan to routed database, GDS and pictures into `build/pnr` |
+| `make layout-checks` | clock tree, SLVT share, outline and manufacturing rules on the layout |
+| `make scan-shift` | shift a pattern through every scan chain of the routed netlist |
+| `make xcheck`, `make xcheck-gates` | four-state run of the RTL and of the routed netlist through both resets |
+| `make equivalence-layout` | equivalence of the routed netlist with the RTL, scan held off |
+| `make signoff` | the whole sign-off and every own check, into `build/signoff` |
 | `make early` | early sign-off on the placed DEF |
 | `make refcheck` | the testbench against the reference model on `tests/cases` |
 | `make model` | Murphi models, outside CI (needs Debian's `rumur`) |
