@@ -104,7 +104,7 @@ floorplan through detailed routing and the GDS, the flow report check against
 `signoff/pending`, the floorplan and scan check, the layout checks (clock
 tree, SLVT share, outline, manufacturing rules), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, and the
-early sign-off on the placed DEF. It took 37 minutes (2,195 s) from a fresh clone with an empty HOME on 15 cores, beside two sign-off runs.
+early sign-off on the placed DEF. It took 19 minutes (1,151 s) from a fresh clone with an empty HOME on 15 cores, at commit 263361b.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
