@@ -1,7 +1,7 @@
 # Final stage
 
 set ::clock_tree_built 1
-set input_db $::env(PNR_DIR)/wseg.route.odb
+set input_db $::env(PNR_DIR)/wseg.eco.odb
 source flow/setup.tcl
 source flow/rules.tcl
 source flow/report.tcl

@@ -20,9 +20,10 @@ PLACE_INPUTS = $(SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_FI
 GROUTE_INPUTS = $(SETUP) flow/groute.tcl $(SDC_FILES) $(PNR_DIR)/wseg.place.odb
 CTS_INPUTS = $(SETUP) flow/report.tcl flow/cts.tcl $(SDC_FILES) $(PNR_DIR)/wseg.place.odb
 ROUTE_INPUTS = $(SETUP) flow/report.tcl flow/route.tcl $(SDC_FILES) $(PNR_DIR)/wseg.cts.odb
-FINAL_INPUTS = $(SETUP) flow/report.tcl flow/final.tcl $(SDC_FILES) $(PNR_DIR)/wseg.route.odb
+ECO_INPUTS = $(SETUP) flow/report.tcl flow/eco.tcl $(SDC_FILES) $(PNR_DIR)/wseg.route.odb
+FINAL_INPUTS = $(SETUP) flow/report.tcl flow/final.tcl $(SDC_FILES) $(PNR_DIR)/wseg.eco.odb
 
-.PHONY: all floorplan place groute cts route final gds congestion picture check clean FORCE
+.PHONY: all floorplan place groute cts route eco final gds congestion picture check clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(PNR_DIR)/%.inputs
 
@@ -33,6 +34,7 @@ place: $(PNR_DIR)/wseg.place.odb
 groute: $(PNR_DIR)/wseg.groute.odb
 cts: $(PNR_DIR)/wseg.cts.odb
 route: $(PNR_DIR)/wseg.route.odb
+eco: $(PNR_DIR)/wseg.eco.odb
 final: $(PNR_DIR)/wseg.final.gds $(PNR_DIR)/wseg.final.png
 gds: $(PNR_DIR)/wseg.final.gds
 picture: $(PNR_DIR)/wseg.place.png
@@ -51,12 +53,14 @@ INPUTS_place = $(PLACE_INPUTS)
 INPUTS_groute = $(GROUTE_INPUTS)
 INPUTS_cts = $(CTS_INPUTS)
 INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_eco = $(ECO_INPUTS)
 INPUTS_final = $(FINAL_INPUTS)
 $(PNR_DIR)/place.inputs: $(PNR_DIR)/wseg.floorplan.odb
 $(PNR_DIR)/groute.inputs: $(PNR_DIR)/wseg.place.odb
 $(PNR_DIR)/cts.inputs: $(PNR_DIR)/wseg.place.odb
 $(PNR_DIR)/route.inputs: $(PNR_DIR)/wseg.cts.odb
-$(PNR_DIR)/final.inputs: $(PNR_DIR)/wseg.route.odb
+$(PNR_DIR)/eco.inputs: $(PNR_DIR)/wseg.route.odb
+$(PNR_DIR)/final.inputs: $(PNR_DIR)/wseg.eco.odb
 
 # Floorplan, pins, grid and taps
 $(PNR_DIR)/wseg.floorplan.odb: $(PNR_DIR)/floorplan.inputs
@@ -104,6 +108,15 @@ $(PNR_DIR)/wseg.route.def: $(PNR_DIR)/wseg.route.odb
 congestion: $(PNR_DIR)/wseg.cts.odb
 	python3 flow/congestion.py --guides $(PNR_DIR)/wseg.route.guide --def $(PNR_DIR)/wseg.cts.def \
 	  --report $(REPORTS_DIR)/route_congestion.rpt --png $(PNR_DIR)/wseg.route_congestion.png
+
+# Repairs on the routed database
+$(PNR_DIR)/wseg.eco.odb: $(PNR_DIR)/eco.inputs
+	@echo "eco: log in $(LOG_DIR)/eco.log"
+	@start=$$(date +%s); WSEG_SCAN_EN_FREE=1 $(call run_router,flow/eco.tcl,$(LOG_DIR)/eco.log); \
+	  echo "eco: $$(( $$(date +%s) - start )) s"
+	@grep -E '^(stray_trunk_nets|moved_instances|drc_count|antenna|trunk_nets|setup_wns_ps|hold_wns_ps)' $(REPORTS_DIR)/eco.rpt
+
+$(PNR_DIR)/wseg.eco.def: $(PNR_DIR)/wseg.eco.odb
 
 # Fill, checks and the final database
 $(PNR_DIR)/wseg.final.odb: $(PNR_DIR)/final.inputs

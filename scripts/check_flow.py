@@ -47,7 +47,7 @@ def main():
     parser.add_argument("--stage", action="append", default=[], help="stage whose report to hold, e.g. place, groute")
     args = parser.parse_args()
     reports = pathlib.Path(args.reports)
-    stages = args.stage or ["place", "groute", "cts", "route", "final"]
+    stages = args.stage or ["place", "groute", "cts", "route", "eco", "final"]
     misses = {}
     faults = []
 
@@ -69,7 +69,7 @@ def main():
             misses.setdefault("flow_setup_slack", []).append(f"{stage} {worst} ps")
 
         # Read hold slack after the clock tree
-        if stage in ("cts", "route", "final"):
+        if stage in ("cts", "route", "eco", "final"):
             try:
                 hold = figure(text, "hold_wns_ps", path)
             except ValueError as error:

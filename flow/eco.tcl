@@ -1,0 +1,162 @@
+# ECO stage
+
+set ::clock_tree_built 1
+set input_db $::env(PNR_DIR)/wseg.route.odb
+source flow/setup.tcl
+source flow/rules.tcl
+source flow/report.tcl
+set_propagated_clock [all_clocks]
+set stage_start [clock seconds]
+set report $pnr_dir/reports/eco.rpt
+set channel [open $report w]
+
+# Find trunks routed below their layers
+# Where a load sits within a gcell or two of its driver, the detailed router
+# may join the two on the pin layers, under the trunk's own layers. A wire
+# below M6 counts here when it reaches further than half a micron from every
+# pin of its net.
+set reach [expr {round(0.5 * $dbu)}]
+set iterator [odb::dbWireShapeItr]
+set shape [odb::dbShape]
+lassign [split $clock_trunk_layers -] bottom_layer top_layer
+mark_clock_nets
+set stray {}
+foreach net [clock_trunk_nets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set pin_boxes [lmap iterm [$net getITerms] {$iterm getBBox}]
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      lappend pin_boxes {*}[$bpin getBoxes]
+    }
+  }
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    if {[$shape isVia] || [[$shape getTechLayer] getName] in [list $bottom_layer $top_layer]} {
+      continue
+    }
+    set inside 0
+    foreach box $pin_boxes {
+      if {[$shape xMin] >= [$box xMin] - $reach && [$shape xMax] <= [$box xMax] + $reach
+          && [$shape yMin] >= [$box yMin] - $reach && [$shape yMax] <= [$box yMax] + $reach} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      lappend stray $net
+      puts "Trunk [$net getName]: [[$shape getTechLayer] getName] wire at ([expr {double([$shape xMin]) / $dbu}] [expr {double([$shape yMin]) / $dbu}])"
+      break
+    }
+  }
+}
+puts $channel "stray_trunk_nets [llength $stray]"
+
+# Pick the loads beside the driver on those nets
+set gcell_grid [$block getGCellGrid]
+set gcell_x [lindex [$gcell_grid getGridX] 1]
+set gcell_y [lindex [$gcell_grid getGridY] 1]
+set crowded {}
+foreach net $stray {
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_box [$driver getBBox]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set gap_x [expr {max([$box xMin] - [$driver_box xMax], [$driver_box xMin] - [$box xMax])}]
+    set gap_y [expr {max([$box yMin] - [$driver_box yMax], [$driver_box yMin] - [$box yMax])}]
+    if {$gap_x < 2 * $gcell_x && $gap_y < 2 * $gcell_y} {
+      lappend crowded [list [$iterm getInst] [$driver getInst] $net]
+      puts "Trunk [$net getName]: load [[$iterm getInst] getName] [expr {double($gap_x) / $dbu}] um from its driver"
+    }
+  }
+}
+puts $channel "crowded_trunk_loads [llength $crowded]"
+
+# Move each crowded load clear of its driver
+# The load moves away from the driver along its row by three gcells plus its
+# own width, and legalization then finds it the nearest free sites there.
+# Every other instance is locked, so that only the moved loads shift.
+global_route -start_incremental
+set step [expr {3 * $gcell_x}]
+set moved {}
+foreach entry $crowded {
+  lassign $entry load driver net
+  lassign [$load getLocation] x y
+  set width [[$load getMaster] getWidth]
+  if {[[$load getBBox] xMin] >= [[$driver getBBox] xMin]} {
+    set x [expr {$x + $width + $step}]
+  } else {
+    set x [expr {$x - $width - $step}]
+  }
+  $load setLocation $x $y
+  $load setPlacementStatus PLACED
+  lappend moved $load
+}
+
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+pad_wide_cells
+detailed_placement
+check_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Reroute the nets of the moved loads
+set rerouted {}
+foreach load $moved {
+  foreach iterm [$load getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || $net in $rerouted} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend rerouted $net
+  }
+  puts "Moved [$load getName] to [$load getLocation]"
+}
+puts $channel "moved_instances [llength $moved] rerouted_nets [llength $rerouted]"
+
+set_routing_layers -signal $signal_layers
+route_clock_trunks
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -end_incremental
+
+set route_options [expr {[info exists ::env(PNR_ROUTE_OPTIONS)] ? $::env(PNR_ROUTE_OPTIONS) : ""}]
+detailed_route -output_drc $pnr_dir/reports/eco_drc.rpt -verbose 1 {*}$route_options
+set drc_count [detailed_route_num_drvs]
+set antenna_count [check_antennas -report_file $pnr_dir/reports/eco_antenna.rpt]
+puts $channel "drc_count $drc_count"
+puts $channel "antenna_count $antenna_count"
+puts "ECO route: $drc_count violations, $antenna_count antenna violations"
+
+# Write the changed design
+write_db $pnr_dir/wseg.eco.odb
+write_def $pnr_dir/wseg.eco.def
+
+# Report trunks and timing after the change
+trunk_lines $channel
+routed_parasitics $channel eco
+clock_lines $channel
+timing_lines $channel
+puts $channel "stage_seconds [expr {[clock seconds] - $stage_start}]"
+close $channel
