@@ -92,7 +92,7 @@ layout-checks-bad:
 	  $(call run_router,scripts/check_clocks.tcl,$(BAD_DIR)/clocks/mutate.log)
 	@echo skew_core_clk_slow > $(BAD_DIR)/clocks/expected.txt
 	@$(call expect_failure,clock-check,$(BAD_DIR)/clocks)
-	@echo "bad copy for vt-check: three in ten RVT cells made SLVT"
+	@echo "bad copy for vt-check: three in ten LVT cells made SLVT"
 	@$(PYTHON) scripts/check_vt.py vt --def $(PNR_DIR)/wseg.final.def --report /dev/null \
 	  --mutate $(BAD_DIR)/vt/wseg.final.def
 	@echo "FAIL slvt_share" > $(BAD_DIR)/vt/expected.txt

@@ -137,7 +137,7 @@ def check_vt(args):
 
 
 def mutate_vt(args):
-    """Write a DEF copy with three in ten RVT cells turned SLVT."""
+    """Write a DEF copy with three in ten LVT cells turned SLVT."""
     masters = read_masters(kit_lefs())
     random.seed(1)
     changed = 0
@@ -148,14 +148,14 @@ def mutate_vt(args):
                 in_components = True
             elif line.startswith("END COMPONENTS"):
                 in_components = False
-            match = in_components and re.match(r"(\s*-\s+\S+\s+)(\S+)_ASAP7_75t_R(\s.*)", line, re.S)
-            if match and masters.get(f"{match.group(2)}_ASAP7_75t_R", ("",))[0] == "CORE" and random.random() < 0.3:
+            match = in_components and re.match(r"(\s*-\s+\S+\s+)(\S+)_ASAP7_75t_L(\s.*)", line, re.S)
+            if match and masters.get(f"{match.group(2)}_ASAP7_75t_L", ("",))[0] == "CORE" and random.random() < 0.3:
                 slvt = f"{match.group(2)}_ASAP7_75t_SL"
                 if slvt in masters:
                     line = f"{match.group(1)}{slvt}{match.group(3)}"
                     changed += 1
             copy.write(line)
-    print(f"vt check: bad copy in {args.mutate}, {changed} RVT cells made SLVT")
+    print(f"vt check: bad copy in {args.mutate}, {changed} LVT cells made SLVT")
     return 0
 
 
