@@ -19,7 +19,7 @@ help:
 	@echo "make bench       sign-off lock, design, bench, coverage and mutants"
 	@echo "make synth       synthesis into build/syn"
 	@echo "make equivalence equivalence of the synthesized netlist with the RTL"
-	@echo "make layout      floorplan to routed database and GDS, with pictures, into build/pnr"
+	@echo "make layout      floorplan to routed database, GDS and hand-off views, with pictures, into build/pnr"
 	@echo "make early       early sign-off on the placed DEF"
 	@echo "make layout-checks clock skew and slew, SLVT share, outline and manufacturing rules on the layout"
 	@echo "make equivalence-layout equivalence of the layout's netlist with the RTL"
@@ -37,9 +37,9 @@ bench:
 # Reference model unit tests
 unit-tests: refmodel-test
 
-# Layout at full size, through detailed routing to the GDS
+# Layout at full size, through detailed routing to the GDS and the hand-off views
 layout: synth
-	$(MAKE) -f flow/flow.mk groute final picture
+	$(MAKE) -f flow/flow.mk groute final picture views
 
 # Flow reports against the pending list
 flow-check: layout

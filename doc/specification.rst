@@ -332,6 +332,14 @@ each rule only tightens it.
      - The masters are found by a query of their pins and padded before every
        legalization.
 
-A report on the routed database and the GDS shows that no block shape lies
-on a reserved track, every trunk wire is on M6 or M7, and every qualifying
-instance is padded.
+A report on the routed database, the GDS and the abstract shows that no
+block shape lies on a reserved track, every trunk wire is on M6 or M7, and
+every qualifying instance is padded. Where the router joins a trunk's driver
+and a load beside it on the pin layers, the ECO stage moves that load three
+gcells away and routes its nets again, so the trunk goes up to M6 and M7.
+
+The abstract blocks every layer that the block uses over the whole die,
+except M7, where only the runs of free tracks are blocked, to the edges of
+their wires. A top wire on a reserved track then keeps exactly its spacing to
+the block's own M7 wires. The views handed to integration are described in
+the integration notes.

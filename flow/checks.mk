@@ -22,7 +22,7 @@ LAYOUT_CHECKS = clock-check vt-check outline-check rule-check
 # that no longer fails is a fault too.
 PENDING ?= signoff/pending
 layout-checks:
-	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt)
+	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt lef_rules.rpt)
 	@status=0; for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory -f flow/checks.mk $$check; \
 	  $(PYTHON) scripts/check_pending.py --check $$check --reports $(CHECK_DIR) --pending $(PENDING) || status=1; \
@@ -54,8 +54,9 @@ outline-check:
 	  --placed $(PNR_DIR)/wseg.place.def --floorplan $(PNR_DIR)/reports/floorplan.rpt \
 	  --report $(CHECK_DIR)/outline.rpt
 
-# Check reserved tracks, clock trunk layers and padding in the database and the GDS
-# Both halves run, and the target fails if either does.
+# Check reserved tracks, clock trunk layers and padding in the database and the
+# GDS, and the reserved tracks in the abstract
+# Every part runs, and the target fails if any does.
 rule-check:
 	@mkdir -p $(CHECK_DIR)
 	@rm -f $(CHECK_DIR)/rules.rpt
@@ -67,6 +68,9 @@ rule-check:
 	echo "rule-check: $(PNR_DIR)/wseg.final.gds"; \
 	$(KLAYOUT_PYTHON) scripts/check_gds_rules.py --gds $(PNR_DIR)/wseg.final.gds \
 	  --report $(CHECK_DIR)/gds_rules.rpt || status=1; \
+	echo "rule-check: $(PNR_DIR)/views/wseg.lef"; \
+	$(KLAYOUT_PYTHON) scripts/check_gds_rules.py --lef $(PNR_DIR)/views/wseg.lef \
+	  --report $(CHECK_DIR)/lef_rules.rpt || status=1; \
 	exit $$status
 
 # $(call expect_failure,TARGET,FOLDER)
@@ -104,10 +108,14 @@ layout-checks-bad:
 	@ln -s $(abspath $(PNR_DIR)/reports/floorplan.rpt) $(BAD_DIR)/outline/reports/floorplan.rpt
 	@echo "FAIL utilization aspect" > $(BAD_DIR)/outline/expected.txt
 	@$(call expect_failure,outline-check,$(BAD_DIR)/outline)
-	@echo "bad copy for rule-check: a box on a reserved track, a stray trunk wire, a cell against its neighbour"
+	@echo "bad copy for rule-check: a box on a reserved track, a stray trunk wire, a cell against its neighbour, an obstruction on a reserved track of the abstract"
 	@RULE_DB=$(PNR_DIR)/wseg.final.odb RULE_MUTATE=$(BAD_DIR)/rules \
 	  $(call run_router,scripts/check_rules.tcl,$(BAD_DIR)/rules/mutate.log)
 	@$(KLAYOUT_PYTHON) scripts/check_gds_rules.py --gds $(PNR_DIR)/wseg.final.gds --report /dev/null \
 	  --mutate $(BAD_DIR)/rules/wseg.final.gds
-	@cat $(BAD_DIR)/rules/rules_expected.txt $(BAD_DIR)/rules/gds_rules_expected.txt > $(BAD_DIR)/rules/expected.txt
+	@mkdir -p $(BAD_DIR)/rules/views
+	@$(KLAYOUT_PYTHON) scripts/check_gds_rules.py --lef $(PNR_DIR)/views/wseg.lef --report /dev/null \
+	  --mutate $(BAD_DIR)/rules/views/wseg.lef
+	@cat $(BAD_DIR)/rules/rules_expected.txt $(BAD_DIR)/rules/gds_rules_expected.txt \
+	  $(BAD_DIR)/rules/views/lef_rules_expected.txt > $(BAD_DIR)/rules/expected.txt
 	@$(call expect_failure,rule-check,$(BAD_DIR)/rules)

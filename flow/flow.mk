@@ -23,7 +23,7 @@ ROUTE_INPUTS = $(SETUP) flow/report.tcl flow/route.tcl $(SDC_FILES) $(PNR_DIR)/w
 ECO_INPUTS = $(SETUP) flow/report.tcl flow/eco.tcl $(SDC_FILES) $(PNR_DIR)/wseg.route.odb
 FINAL_INPUTS = $(SETUP) flow/report.tcl flow/final.tcl $(SDC_FILES) $(PNR_DIR)/wseg.eco.odb
 
-.PHONY: all floorplan place groute cts route eco final gds congestion picture check clean FORCE
+.PHONY: all floorplan place groute cts route eco final gds views congestion picture check clean FORCE
 .DELETE_ON_ERROR:
 .PRECIOUS: $(PNR_DIR)/%.inputs
 
@@ -125,7 +125,7 @@ $(PNR_DIR)/wseg.final.odb: $(PNR_DIR)/final.inputs
 	  echo "final: $$(( $$(date +%s) - start )) s"
 	@grep -E '^(drc_count|antenna|trunk_nets|gated_trunk_nets|clock|setup_wns_ps|hold_wns_ps|slvt_share_pct)' $(REPORTS_DIR)/final.rpt
 
-$(PNR_DIR)/wseg.final.def: $(PNR_DIR)/wseg.final.odb
+$(PNR_DIR)/wseg.final.def $(PNR_DIR)/wseg.final.v $(PNR_DIR)/wseg.final.spef: $(PNR_DIR)/wseg.final.odb
 
 # GDS from the final DEF and the kit's cell layouts, with a picture
 $(PNR_DIR)/wseg.final.gds: $(PNR_DIR)/wseg.final.odb flow/gds.py
@@ -135,6 +135,32 @@ $(PNR_DIR)/wseg.final.gds: $(PNR_DIR)/wseg.final.odb flow/gds.py
 	@tail -4 $(LOG_DIR)/gds.log
 
 $(PNR_DIR)/wseg.final.png: $(PNR_DIR)/wseg.final.gds
+
+# Hand-off views
+# Each timing view is written in a session of its own corner, and each mode's
+# constraints in one of their own.
+VIEW_DIR = $(PNR_DIR)/views
+VIEWS = $(addprefix $(VIEW_DIR)/wseg,.gds .lef .v .spef _func.sdc _shift.sdc _slow.lib _fast.lib)
+views: $(VIEWS)
+
+$(VIEW_DIR)/wseg.lef: $(PNR_DIR)/wseg.final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@echo "views: $@"
+	@VIEW=lef VIEW_FILE=$@ $(call run_router,flow/views.tcl,$(LOG_DIR)/view_lef.log)
+
+$(VIEW_DIR)/wseg_%.lib: $(PNR_DIR)/wseg.final.odb flow/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	@echo "views: $@"
+	@VIEW=lib PNR_CORNER=$* VIEW_FILE=$@ $(call run_router,flow/views.tcl,$(LOG_DIR)/view_$*.log)
+
+$(VIEW_DIR)/wseg_%.sdc: $(PNR_DIR)/wseg.final.odb flow/views.tcl constraints/wseg_%.sdc constraints/wseg_common.tcl
+	@mkdir -p $(VIEW_DIR)
+	@echo "views: $@"
+	@VIEW=sdc PNR_SDC=constraints/wseg_$*.sdc VIEW_FILE=$@ $(call run_router,flow/views.tcl,$(LOG_DIR)/view_$*.log)
+
+$(VIEW_DIR)/wseg.%: $(PNR_DIR)/wseg.final.%
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 # Picture of the placement
 $(PNR_DIR)/wseg.place.png: $(PNR_DIR)/wseg.place.odb flow/picture.tcl

@@ -62,12 +62,14 @@ proc corner_libs {process} {
 
 # Read Liberty, slow corner first
 # The fakeram views are typical only, so the same file serves both corners.
-define_corners slow fast
-foreach lib [corner_libs SS] {
-  read_liberty -corner slow $lib
-}
-foreach lib [corner_libs FF] {
-  read_liberty -corner fast $lib
+# A timing view loads its own corner alone, since with both loaded the fast
+# view takes the slow corner's clock to output.
+set corners [expr {[info exists ::env(PNR_CORNER)] ? $::env(PNR_CORNER) : {slow fast}}]
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [corner_libs [dict get {slow SS fast FF} $corner]] {
+    read_liberty -corner $corner $lib
+  }
 }
 
 # Read the design

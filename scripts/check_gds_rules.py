@@ -1,4 +1,4 @@
-"""Reserved track check on the GDS"""
+"""Reserved track check on the GDS and the abstract"""
 
 import argparse
 import os
@@ -73,12 +73,107 @@ def reserved_stripes(layout, die, offset_um, pitch_um, half_width_um):
     return stripes, first, pitch, count, positions
 
 
+def lef_shapes(path, macro, layer_name):
+    """Return the SIZE and the RECTs on one layer of a macro in a LEF, in um."""
+    with open(path) as lef:
+        text = lef.read()
+    match = re.search(r"^MACRO " + re.escape(macro) + r"\s*$(.*?)^END " + re.escape(macro) + r"\s*$", text, re.S | re.M)
+    if not match:
+        sys.exit(f"abstract rule check: no macro {macro} in {path}")
+    body = match.group(1)
+    size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+    if not size:
+        sys.exit(f"abstract rule check: no SIZE in macro {macro}")
+    boxes = []
+    layer = None
+    for line in body.splitlines():
+        words = line.split()
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] in (["END"], ["OBS"], ["PORT"]):
+            layer = None if words[:1] != ["PORT"] else layer
+        elif words[:1] == ["RECT"] and layer == layer_name:
+            numbers = [word for word in words[1:] if word not in ("MASK", ";")]
+            boxes.append(tuple(float(number) for number in numbers[-4:]))
+        elif words[:1] in (["POLYGON"], ["PATH"]) and layer == layer_name:
+            sys.exit(f"abstract rule check: {words[0]} on {layer_name} is not read: {line.strip()}")
+    return (float(size.group(1)), float(size.group(2))), boxes
+
+
+def check_abstract(args, offset_um, pitch_um, width_um):
+    """Check that no shape of the abstract's reserved layer lies on a reserved track."""
+    print(f"abstract rule check: reading {args.lef}")
+    if not os.path.exists(args.lef):
+        sys.exit(f"abstract rule check: no LEF {args.lef}")
+    (width, height), boxes = lef_shapes(args.lef, args.top, RESERVED_LAYER)
+    layout = db.Layout()
+    layout.dbu = 0.00025
+    die = db.Box(0, 0, round(width / layout.dbu), round(height / layout.dbu))
+    stripes, first, pitch, count, positions = reserved_stripes(layout, die, offset_um, pitch_um, width_um / 2)
+    half = round(width_um / 2 / layout.dbu)
+
+    # Write a bad copy instead, when asked
+    if args.mutate:
+        quarter = positions[len(positions) // 4]
+        track = (quarter - first) // pitch
+        box = f"RECT {(quarter - half) * layout.dbu:.4f} 100 {(quarter + half) * layout.dbu:.4f} 105 ;"
+        with open(args.lef) as lef:
+            text = lef.read()
+        text = text.replace("  OBS\n", f"  OBS\n    LAYER {RESERVED_LAYER} ;\n     {box}\n", 1)
+        with open(args.mutate, "w") as bad:
+            bad.write(text)
+        with open(os.path.join(os.path.dirname(os.path.abspath(args.mutate)), "lef_rules_expected.txt"), "w") as expected:
+            expected.write("rectangles_on_reserved_tracks 1\n")
+        print(f"abstract rule check: bad copy in {args.mutate}, box on track {track}")
+        return 0
+
+    # Overlap the shapes with the reserved footprints
+    shapes = db.Region()
+    for x_low, y_low, x_high, y_high in boxes:
+        shapes.insert(db.Box(round(x_low / layout.dbu), round(y_low / layout.dbu),
+                             round(x_high / layout.dbu), round(y_high / layout.dbu)))
+    print(f"abstract rule check: {len(boxes)} {RESERVED_LAYER} rectangles, {len(positions)} of {count} tracks reserved")
+    # A rectangle that only touches a footprint counts here too, since a top
+    # wire on the track would then abut the obstruction.
+    hits = []
+    for polygon in shapes.interacting(stripes).each():
+        box = polygon.bbox()
+        track = ((box.left - half - first) // (RESERVED_PERIOD * pitch) + 1) * RESERVED_PERIOD
+        hits.append(
+            f"({box.left * layout.dbu:.3f} {box.bottom * layout.dbu:.3f}) "
+            f"({box.right * layout.dbu:.3f} {box.top * layout.dbu:.3f}) on track {track}"
+        )
+    hits.sort()
+
+    # Write the report
+    # An abstract with no rectangle on the layer fails as well, since it would
+    # leave the block's own M7 wires open to the top.
+    lines = [
+        f"lef {args.lef}",
+        f"reserved_tracks {len(positions)} of {count} {RESERVED_LAYER}",
+        f"rectangles_checked {len(boxes)}",
+        f"rectangles_on_reserved_tracks {len(hits)}",
+    ]
+    lines += [f"  {hit}" for hit in hits[:OFFENDER_LIMIT]]
+    if len(hits) > OFFENDER_LIMIT:
+        lines.append(f"  ... {len(hits) - OFFENDER_LIMIT} more")
+    failed = bool(hits) or not boxes
+    lines.append("FAIL reserved_tracks" if failed else "PASS")
+    os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
+    with open(args.report, "w") as report:
+        report.write("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    return 1 if failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--gds", required=True)
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--gds")
+    source.add_argument("--lef", help="check the abstract's obstructions and pins instead")
     parser.add_argument("--report", required=True)
     parser.add_argument("--top", default="wseg")
-    parser.add_argument("--mutate", metavar="GDS", help="write a copy with one M7 box on a reserved track, then stop")
+    parser.add_argument("--mutate", metavar="FILE", help="write a copy with one M7 box on a reserved track, then stop")
     args = parser.parse_args()
 
     lyt = platform_file("KLayout", "asap7.lyt")
@@ -98,6 +193,8 @@ def main():
     width_um = kit_width(tech_lef, RESERVED_LAYER)
     names = " ".join(f"{number}/{datatype}" for number, datatype in metal)
     print(f"gds rule check: {RESERVED_LAYER} is {names}, grid offset {offset_um} um, pitch {pitch_um} um")
+    if args.lef:
+        return check_abstract(args, offset_um, pitch_um, width_um)
 
     # Read the stream
     if not os.path.exists(args.gds):
