@@ -153,3 +153,13 @@ decided something is beside this file.
      - 29, none short of tracks
      - 0 router; 0 deck markers beyond a stock block's (sampled windows)
      - 15,951 (99,037 cells, fillers and taps aside)
+   * - r16
+     - 90308bc
+     - whole flow with the ECO stage and the hand-off views; whole sign-off
+       (OPEN, only mutants)
+     - +36.2 routed, extracted; +45.1 by the sign-off
+     - 0
+     - +6.6 routed (FF), extracted; +5.1 by the sign-off
+     - 29, none short of tracks
+     - 0 router; 0 deck markers beyond a stock block's (sampled windows)
+     - 15,951 (99,037 cells, fillers and taps aside)

@@ -7,41 +7,43 @@ segment to one of two TCP transmit engines, with one 64-bit completion per
 message. It is closed as one flat level on ASAP7 at 1.175 GHz, with 22 SRAM
 macros and about 71,000 instances after synthesis at eight lanes.
 
-<img src="runs/wseg_place.png" alt="Placed layout (r15): macro rows north and south, logic band and lanes" width="480">
+<img src="runs/wseg_place.png" alt="Placed layout (r16): macro rows north and south, logic band and lanes" width="480">
 
 **Status: not signed off.** The design is routed to GDS at full size with no
-router violation. The whole sign-off has run twice, on r11 and on r14, and
-its checks of the drawn layout ran again on the final layout r15, which
-changed only the V7 arrays and the M7 strap ends of the grid. What the
-sign-off and the project's own checks still miss is listed in
-`signoff/pending` and below. The RTL is frozen (see below). The figures come
-from run r15 (RTL of commit 90308bc, flow of commit 17749b5), from the whole
-sign-off of r14 and from the sign-off command's bench checks. Runs are
-listed in `runs/runs.rst`.
+router violation, and `make layout` also builds the hand-off views (GDS, LEF
+abstract, Liberty at SS and FF, netlist, SPEF and SDC), which
+`doc/integration.rst` describes. The last whole sign-off, on r16, ends
+SIGNOFF OPEN: every check passes but the mutant score, which is one mutant
+short and listed in `signoff/pending`. The RTL is frozen (see below). The
+figures come from run r16 (RTL of commit 90308bc, layout of the flow of
+commit 741da2b, which later commits rebuild unchanged) and its whole
+sign-off. Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +40.7 ps by the sign-off; +36.2 ps by the flow's timer on r15 | sign-off `slack` (r14), r15 final report |
-| Hold at FF | no violation | hold slack +4.6 ps by the sign-off; +6.6 ps by the flow's timer on r15 | sign-off `slack` (r14), r15 final report |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +45.1 ps by the sign-off; +36.2 ps by the flow's timer | sign-off `slack`, r16 final report |
+| Hold at FF | no violation | hold slack +5.1 ps by the sign-off; +6.6 ps by the flow's timer | sign-off `slack`, r16 final report |
 | Latency, accepted request to first descriptor | at most 16 cycles | 13 cycles | bench `latency` |
 | Lane throughput on the workload | at least 95% | 99.96% (999.6 descriptors per 1,000 cycles, 8 lanes) | bench `workload` |
-| Instances | about 76,000 | 71,046 after synthesis; 99,037 routed, fillers and taps aside | synthesis report, r15 `make vt-check` |
-| SLVT share | at most 25% | 6.4% after synthesis, 8.9% routed | r15 |
-| SRAM macros | 22 | 22 | r15 |
-| Starting utilization | 56% | 55.79% | r15, `make outline-check` |
-| Outline | about 1.3:1 | core 300.672 x 231.120 um (1.30:1) | r15, `make outline-check` |
-| Clock skew, SRAM clock pins included | at most 60 ps | 46.8 ps at SS, 28.0 ps at FF (core_clk); 47.2 ps by the sign-off | r15 `make clock-check`, sign-off `clocks` (r14) |
-| Clock-pin slew | at most 60 ps | 34.0 ps at SS | r15, `make clock-check` |
-| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 29 tracks over the routing reserve (listed) | r15 |
-| Router violations | none | 0 | r15 |
-| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r15) |
-| Static IR drop | at most 3% per rail | 1.29% (9.0 mV), static, SRAM power estimated | sign-off `ir` (r15) |
-| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | no shape on a reserved track, no padding fault; one trunk net runs 0.56 um on M2 between two abutting buffers (listed) | r15, `make rule-check` |
-| Scan chains | 17, every flip-flop | 17 chains, 20,977 flip-flops, shift test passes on every chain | r15, `make scan-shift` |
-| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0, in 101 s | r15, `make equivalence-layout` |
+| Instances | about 76,000 | 71,046 after synthesis; 99,037 routed, fillers and taps aside | synthesis report, r16 `make vt-check` |
+| SLVT share | at most 25% | 6.4% after synthesis, 8.9% routed | r16 |
+| SRAM macros | 22 | 22 | r16 |
+| Starting utilization | 56% | 55.79% | r16, `make outline-check` |
+| Outline | about 1.3:1 | core 300.672 x 231.120 um (1.30:1) | r16, `make outline-check` |
+| Clock skew, SRAM clock pins included | at most 60 ps | 46.8 ps at SS, 28.0 ps at FF (core_clk); 46.3 ps by the sign-off | r16 `make clock-check`, sign-off `clocks` |
+| Clock-pin slew | at most 60 ps | 34.0 ps at SS; 27.1 ps by the sign-off | r16, `make clock-check`, sign-off `clocks` |
+| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 29 tracks over the routing reserve (listed) | r16 |
+| Router violations | none | 0 | r16 |
+| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r16) |
+| Static IR drop | at most 3% per rail | 1.29% (9.0 mV), static, SRAM power estimated | sign-off `ir` (r16) |
+| Power at the workload | no limit given | 135.2 mW, SRAM power estimated | sign-off `power` (r16) |
+| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | no shape on a reserved track in the database, the GDS or the abstract; every trunk wire on M6 or M7 after the ECO stage; no padding fault | r16, `make rule-check` |
+| Scan chains | 17, every flip-flop | 17 chains, 20,977 flip-flops, shift test passes on every chain | r16, `make scan-shift` |
+| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0, in 41 s | r16, `make equivalence-layout` |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make layout`; timing models one corner a session | r16 |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (listed), 16 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | pass | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at both corners | SIGNOFF OPEN: 27 checks pass, mutants open and listed | sign-off, r14 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches | sign-off `coverage` |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF OPEN: 28 checks pass, mutants open and listed | sign-off, r16 |
 
 Every miss above is listed in `signoff/pending` with its figure. The global
 router keeps a quarter of each layer's tracks for detailed routing, and
@@ -84,7 +86,7 @@ named in their commit message.
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `doc/` | specification, interface, microarchitecture, models and design review |
+| `doc/` | specification, interface, microarchitecture, models, design review and integration notes |
 | `runs/` | run table and records |
 | `tests/cases/` | case files written for this project |
 
@@ -100,7 +102,8 @@ The test command, which CI runs, is:
 It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the reference model's unit tests, synthesis and its equivalence with
 the RTL, the four-state run of the RTL, the layout at full size from the
-floorplan through detailed routing and the GDS, the flow report check against
+floorplan through detailed routing, the ECO stage, the GDS and the hand-off
+views, the flow report check against
 `signoff/pending`, the floorplan and scan check, the layout checks (clock
 tree, SLVT share, outline, manufacturing rules), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, and the
@@ -113,7 +116,7 @@ from a clean checkout; the whole sign-off is not part of CI. Other targets:
 | `make bench` | sign-off lock, design, bench, coverage and mutants, into `build/signoff-bench` |
 | `make synth` | synthesis into `build/syn` |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
-| `make layout` | floorplan to routed database, GDS and pictures into `build/pnr` |
+| `make layout` | floorplan to routed database, ECO stage, GDS, pictures and hand-off views into `build/pnr` |
 | `make layout-checks` | clock tree, SLVT share, outline and manufacturing rules on the layout |
 | `make scan-shift` | shift a pattern through every scan chain of the routed netlist |
 | `make xcheck`, `make xcheck-gates` | four-state run of the RTL and of the routed netlist through both resets |
