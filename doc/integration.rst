@@ -71,10 +71,23 @@ The models were written from the routed layout, each in a session with only
 its own corner loaded, so the fast model carries the fast clock-to-output
 delays. They include the clock insertion delay from ``core_clk`` and
 ``ring_clk`` to every register and SRAM, so the top's clock tree must reach
-the block's clock pins early enough to balance it. The models were made
-without the port driving cells of the block's own constraints, because a
-model counts the clock port's driver into every arc and the top adds its own
-driver again.
+the block's clock pins early enough to balance it. Time the block with
+propagated clocks. With ideal clocks the timer takes the block's insertion
+off its arcs again (it shows as a negative clock network delay), as if the
+top's clock reached the block's registers at time zero.
+
+The models carry no port driving cell, clock uncertainty or derate. A model
+counts the clock port's driver into every arc, and your top applies its own
+drivers, uncertainty and derates to the model's arcs as to any cell. With
+the block's own uncertainty and derates written in, the input constraints
+were 31 ps more pessimistic than flat timing at SS.
+
+``make views-check`` times the routed layout flat and then each model in a
+wrapper, with every port at zero delay on its own clock, and compares the
+worst slack through each port. On r16 the models came within 3.6 ps of flat
+timing at SS (setup) and 0.7 ps at FF (hold) on all 1,885 timed ports. The
+other 84 ports are the constant outputs and unread inputs that the
+interface reserves.
 
 .. list-table::
    :header-rows: 1

@@ -13,7 +13,7 @@ ifndef run_router
 include tools/pnr.mk
 endif
 
-LAYOUT_CHECKS = clock-check vt-check outline-check rule-check
+LAYOUT_CHECKS = clock-check vt-check outline-check rule-check views-check
 
 .PHONY: layout-checks layout-checks-bad $(LAYOUT_CHECKS)
 
@@ -22,14 +22,14 @@ LAYOUT_CHECKS = clock-check vt-check outline-check rule-check
 # that no longer fails is a fault too.
 PENDING ?= signoff/pending
 layout-checks:
-	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt lef_rules.rpt)
+	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt lef_rules.rpt views_slow.rpt views_fast.rpt)
 	@status=0; for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory -f flow/checks.mk $$check; \
 	  $(PYTHON) scripts/check_pending.py --check $$check --reports $(CHECK_DIR) --pending $(PENDING) || status=1; \
 	done; exit $$status
 
 # Hold the router to the checks' thread count
-clock-check rule-check layout-checks-bad: PNR_THREADS = $(CHECK_THREADS)
+clock-check rule-check views-check layout-checks-bad: PNR_THREADS = $(CHECK_THREADS)
 
 # Measure clock insertion delay, skew and slew on the routed wires
 clock-check:
@@ -72,6 +72,20 @@ rule-check:
 	$(KLAYOUT_PYTHON) scripts/check_gds_rules.py --lef $(PNR_DIR)/views/wseg.lef \
 	  --report $(CHECK_DIR)/lef_rules.rpt || status=1; \
 	exit $$status
+
+# Compare the timing models with flat timing of the layout, port by port
+# Each corner is timed flat and then as its model, in sessions of their own.
+views-check:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/views_slow.rpt $(CHECK_DIR)/views_fast.rpt
+	@status=0; for corner in slow fast; do \
+	  echo "views-check: $(PNR_DIR)/views/wseg_$$corner.lib, log in $(CHECK_DIR)/views_$$corner.log"; \
+	  ( export CHECK_DIR=$(CHECK_DIR) PNR_DIR=$(PNR_DIR) PNR_CORNER=$$corner; \
+	    VIEW_SESSION=flat $(call run_router,scripts/check_views.tcl,$(CHECK_DIR)/views_flat_$$corner.log); \
+	    VIEW_SESSION=model $(call run_router,scripts/check_views.tcl,$(CHECK_DIR)/views_$$corner.log) ) > /dev/null || status=1; \
+	  if [ -f $(CHECK_DIR)/views_$$corner.rpt ]; then cat $(CHECK_DIR)/views_$$corner.rpt; \
+	  else tail -20 $(CHECK_DIR)/views_flat_$$corner.log $(CHECK_DIR)/views_$$corner.log; fi; \
+	done; exit $$status
 
 # $(call expect_failure,TARGET,FOLDER)
 # TARGET must fail on the bad copy in FOLDER, and its reports there must hold
@@ -119,3 +133,11 @@ layout-checks-bad:
 	@cat $(BAD_DIR)/rules/rules_expected.txt $(BAD_DIR)/rules/gds_rules_expected.txt \
 	  $(BAD_DIR)/rules/views/lef_rules_expected.txt > $(BAD_DIR)/rules/expected.txt
 	@$(call expect_failure,rule-check,$(BAD_DIR)/rules)
+	@echo "bad copy for views-check: the SS model's desc0_valid 20 ps later"
+	@mkdir -p $(BAD_DIR)/views
+	@CHECK_DIR=$(BAD_DIR)/views PNR_DIR=$(PNR_DIR) PNR_CORNER=slow VIEW_SESSION=model VIEW_MUTATE=$(BAD_DIR)/views/views \
+	  $(call run_router,scripts/check_views.tcl,$(BAD_DIR)/views/mutate.log)
+	@for file in wseg.final.odb wseg.final.spef views/wseg.lef views/wseg_fast.lib; do \
+	  ln -sf $(abspath $(PNR_DIR))/$$file $(BAD_DIR)/views/$$file; done
+	@printf 'FAIL model_slow\ndesc0_valid flat\n' > $(BAD_DIR)/views/expected.txt
+	@$(call expect_failure,views-check,$(BAD_DIR)/views)

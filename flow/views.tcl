@@ -5,12 +5,17 @@ set input_db $::env(PNR_DIR)/wseg.final.odb
 set view $::env(VIEW)
 set view_file $::env(VIEW_FILE)
 
-# Leave the port drivers out of the timing model
+# Leave the port drivers, clock uncertainty and derates out of the timing model
 # The model counts the clock port's driving cell into every arc, and the top
-# adds its own driver again. The written constraints keep them.
+# adds its own driver again. The top also applies its own uncertainty and
+# derates to the model's arcs. With the block's in them as well, the input
+# constraints came out 31 ps more pessimistic than flat timing at SS. The
+# written constraints keep all three.
 if {$view eq "lib"} {
-  rename set_driving_cell ""
-  proc set_driving_cell {args} {}
+  foreach command {set_driving_cell set_clock_uncertainty set_timing_derate} {
+    rename $command ""
+    proc $command {args} {}
+  }
 }
 
 source flow/setup.tcl

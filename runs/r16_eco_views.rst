@@ -63,8 +63,16 @@ fails the check as it must.
 The two timing models were written in sessions of one corner each. The FF
 model has the FF clock to output (319 ps at the fastest entry of
 ``desc0_valid``, against 532 ps at SS), so the fast view did not take the
-slow delays. No check compares the models with the layout, and no top has
-read them yet.
+slow delays. A new check (``make views-check``) times the layout flat and
+each model in a wrapper with the same neutral constraints, and compares the
+worst slack through every port. The first models, written from the block's
+constraints less the port drivers, missed it at 804 ports: the input
+constraints were up to 31 ps more pessimistic at SS and 19 ps at FF, since
+the block's clock uncertainty and derates were written into them, where a
+top applies its own. Written without those as well, the models came within
+3.6 ps at SS and 0.7 ps at FF on all 1,885 timed ports. The check allows
+5 ps, and fails on a bad copy of the SS model with ``desc0_valid`` 20 ps
+later (20.6 ps off). The models have not been read by a top design.
 
 The bad copies of the layout checks ran again (``make layout-checks-bad``).
 The SLVT check passed its bad copy: since synthesis maps to LVT and SLVT,

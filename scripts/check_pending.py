@@ -10,6 +10,7 @@ REPORTS = {
     "vt-check": ["vt.rpt"],
     "outline-check": ["outline.rpt"],
     "rule-check": ["rules.rpt", "gds_rules.rpt", "lef_rules.rpt"],
+    "views-check": ["views_slow.rpt", "views_fast.rpt"],
 }
 
 

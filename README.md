@@ -40,7 +40,7 @@ sign-off. Runs are listed in `runs/runs.rst`.
 | Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | no shape on a reserved track in the database, the GDS or the abstract; every trunk wire on M6 or M7 after the ECO stage; no padding fault | r16, `make rule-check` |
 | Scan chains | 17, every flip-flop | 17 chains, 20,977 flip-flops, shift test passes on every chain | r16, `make scan-shift` |
 | Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0, in 41 s | r16, `make equivalence-layout` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make layout`; timing models one corner a session | r16 |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make layout`; the timing models' slack at every port within 3.6 ps of flat timing at SS and 0.7 ps at FF | r16, `make views-check` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (listed), 16 of 20 | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches | sign-off `coverage` |
 | Sign-off | SIGNOFF PASS at both corners | SIGNOFF OPEN: 28 checks pass, mutants open and listed | sign-off, r16 |
@@ -105,7 +105,8 @@ the RTL, the four-state run of the RTL, the layout at full size from the
 floorplan through detailed routing, the ECO stage, the GDS and the hand-off
 views, the flow report check against
 `signoff/pending`, the floorplan and scan check, the layout checks (clock
-tree, SLVT share, outline, manufacturing rules), the scan shift through every
+tree, SLVT share, outline, manufacturing rules, timing models against flat
+timing), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, and the
 early sign-off on the placed DEF. It took 19 minutes (1,151 s) from a fresh clone with an empty HOME on 15 cores, at commit 263361b.
 `make signoff` runs the whole sign-off and every own check of the layout
@@ -117,7 +118,7 @@ from a clean checkout; the whole sign-off is not part of CI. Other targets:
 | `make synth` | synthesis into `build/syn` |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make layout` | floorplan to routed database, ECO stage, GDS, pictures and hand-off views into `build/pnr` |
-| `make layout-checks` | clock tree, SLVT share, outline and manufacturing rules on the layout |
+| `make layout-checks` | clock tree, SLVT share, outline and manufacturing rules on the layout, and the timing models against flat timing (`make views-check`) |
 | `make scan-shift` | shift a pattern through every scan chain of the routed netlist |
 | `make xcheck`, `make xcheck-gates` | four-state run of the RTL and of the routed netlist through both resets |
 | `make equivalence-layout` | equivalence of the routed netlist with the RTL, scan held off |
