@@ -108,7 +108,7 @@ views, the flow report check against
 tree, SLVT share, outline, manufacturing rules, timing models against flat
 timing), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, and the
-early sign-off on the placed DEF. It took 19 minutes (1,151 s) from a fresh clone with an empty HOME on 15 cores, at commit 263361b.
+early sign-off on the placed DEF. It took 20 minutes (1,173 s) from a fresh clone with an empty HOME on 15 cores, at commit 76b5db5.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
