@@ -11,8 +11,8 @@ macros and about 71,000 instances after synthesis at eight lanes.
 
 **Status: not signed off.** The design is routed to GDS at full size with no
 router violation, and `make layout` also builds the hand-off views (GDS, LEF
-abstract, Liberty at SS and FF, netlist, SPEF and SDC), which
-`doc/integration.rst` describes. The last whole sign-off, on r16, ends
+abstract, Liberty at SS and FF, netlist, SPEF and SDC), which the
+Wainwright-SEG integration notes describe. The last whole sign-off, on r16, ends
 SIGNOFF OPEN: every check passes but the mutant score, which is one mutant
 short and listed in `signoff/pending`. The RTL is frozen (see below). The
 figures come from run r16 (RTL of commit 90308bc, layout of the flow of
