@@ -133,3 +133,8 @@ through all 17 chains, the four-state runs, and the equivalence of the routed
 netlist with the RTL (EQUIVALENT in 41 s). The mutant bar stays one short and
 listed, as before. The deck's DRC still samples 149 of 744 windows, and the
 SRAM power is the sign-off's estimate.
+
+A release run (``signoff run --release``) on the same layout then took about 72
+minutes and ended ``SIGNOFF FAIL wseg (not signed off): 28 passed; failed:
+mutants``. The release bars found nothing open besides the mutant score,
+which the pending list can't excuse there.
