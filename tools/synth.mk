@@ -14,7 +14,8 @@ SYN_LIBS = $(foreach flavour,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA SE
 .PHONY: synth
 synth: $(SYN_DIR)/wseg.synth.v
 
-SYN_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/synth.mk constraints/wseg_func.sdc constraints/wseg_common.tcl
+SYN_INPUTS = $(DESIGN_JSON) $(RTL_FILES) tools/synth.tcl tools/synth.mk constraints/wseg_func.sdc constraints/wseg_common.tcl \
+  constraints/wseg_func_ports.tcl
 
 # Stamp the inputs by content, so that dates alone never redo synthesis
 $(SYN_DIR)/synth.inputs: FORCE
@@ -31,5 +32,16 @@ $(SYN_DIR)/wseg.synth.v: $(SYN_DIR)/synth.inputs
 	SYN_DIR=$(SYN_DIR) WSEG_LANES=$(LANES) SYN_THREADS=$(SYN_THREADS) gatesyn tools/synth.tcl $(RTL_FILES) \
 	  > $(SYN_DIR)/synth.log 2>&1 || { tail -30 $(SYN_DIR)/synth.log; exit 1; }
 	@grep -E '^(Warning|ERROR)|FLOW-04[0-6]|^wseg:' $(SYN_DIR)/synth.log
+
+# The dispatcher alone at the slow corner, with its own unit constraints
+DISPATCH_SYN_DIR ?= build/syn-dispatch
+.PHONY: synth-dispatch
+synth-dispatch:
+	mkdir -p $(DISPATCH_SYN_DIR)
+	@echo "synth-dispatch: log in $(DISPATCH_SYN_DIR)/synth.log"
+	SYN_DIR=$(DISPATCH_SYN_DIR) SYN_TOP=wseg_dispatch SYN_SDC=constraints/wseg_dispatch.sdc WSEG_LANES=$(LANES) \
+	  SYN_THREADS=$(SYN_THREADS) gatesyn tools/synth.tcl rtl/wseg_pkg.sv rtl/wseg_clock_gate.sv rtl/wseg_dispatch.sv \
+	  > $(DISPATCH_SYN_DIR)/synth.log 2>&1 || { tail -30 $(DISPATCH_SYN_DIR)/synth.log; exit 1; }
+	@grep -E '^(Warning|ERROR)|FLOW-04[0-6]|^wseg_dispatch:' $(DISPATCH_SYN_DIR)/synth.log
 
 include tools/eqcheck/eqcheck.mk

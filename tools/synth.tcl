@@ -4,6 +4,8 @@ set out_dir [expr {[info exists ::env(SYN_DIR)] ? $::env(SYN_DIR) : "build/syn"}
 set lanes [expr {[info exists ::env(WSEG_LANES)] ? $::env(WSEG_LANES) : 8}]
 set threads [expr {[info exists ::env(SYN_THREADS)] ? $::env(SYN_THREADS) : 4}]
 set platform $::env(FLOW_HOME)/platforms/asap7
+set top [expr {[info exists ::env(SYN_TOP)] ? $::env(SYN_TOP) : "wseg"}]
+set sdc [expr {[info exists ::env(SYN_SDC)] ? $::env(SYN_SDC) : "constraints/wseg_func.sdc"}]
 file mkdir $out_dir
 set_thread_count $threads
 
@@ -52,10 +54,10 @@ set_design_rules -same_polarity
 set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 16
 
 # Read the RTL
-read_rtl -top wseg -parameter LANES=$lanes {*}$argv
+read_rtl -top $top -parameter LANES=$lanes {*}$argv
 
 # Read the functional constraints
-read_sdc -read_dir /opt/signoff constraints/wseg_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # Port budgets count from the mean clock arrival at the registers, so give the
 # clocks no latency. Synthesis would otherwise count port delays from the
@@ -81,7 +83,7 @@ foreach cell [get_cells *] {
   if {![regexp {^(BUF|TIE)} $master]} { incr logic }
   if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
 }
-puts [format "wseg: LANES %d, %d instances, %d without buffers and ties, %d SLVT (%.1f%%)" \
+puts [format "$top: LANES %d, %d instances, %d without buffers and ties, %d SLVT (%.1f%%)" \
   $lanes $total $logic $slvt [expr {100.0 * $slvt / $total}]]
 
 # Report the worst slack of the layout estimate and of ideal clocks
@@ -91,5 +93,5 @@ foreach line [split [read $channel] \n] {
   if {[regexp {slack (-?[0-9.]+)$} $line -> slack]} { lappend estimate $slack }
 }
 close $channel
-puts [format "wseg: worst slack %.1f ps by the layout estimate, %.1f ps with ideal clocks and wires by fan-out" \
+puts [format "$top: worst slack %.1f ps by the layout estimate, %.1f ps with ideal clocks and wires by fan-out" \
   [tcl::mathfunc::min {*}$estimate] [worst_slack -max]]
