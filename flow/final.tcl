@@ -48,6 +48,7 @@ clock_lines $channel
 timing_lines $channel
 constraint_fault_lines $channel
 vt_lines $channel
+hold_cell_lines $channel
 puts $channel "stage_seconds [expr {[clock seconds] - $stage_start}]"
 close $channel
 tee -file $report -append {report_clock_skew -digits 1}

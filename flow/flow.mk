@@ -10,7 +10,12 @@ include tools/pnr.mk
 
 LOG_DIR = $(PNR_DIR)/logs
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-SDC_FILES = $(wildcard $(PNR_SDC) constraints/wseg_common.tcl)
+SDC_FILES = $(wildcard $(PNR_SDC) constraints/wseg_common.tcl constraints/wseg_func_ports.tcl)
+
+# From the clock tree on, layout times the functional mode with the scan enable
+# free, so that the shift paths get hold repair too.
+LAYOUT_SDC = constraints/wseg_layout.sdc
+LAYOUT_SDC_FILES = $(LAYOUT_SDC) constraints/wseg_common.tcl constraints/wseg_func_ports.tcl
 SETUP = flow/setup.tcl flow/rules.tcl tools/pnr.mk
 
 FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
@@ -18,10 +23,10 @@ FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flo
 PLACE_INPUTS = $(SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_FILES) \
   $(PNR_DIR)/wseg.floorplan.odb
 GROUTE_INPUTS = $(SETUP) flow/groute.tcl $(SDC_FILES) $(PNR_DIR)/wseg.place.odb
-CTS_INPUTS = $(SETUP) flow/report.tcl flow/cts.tcl $(SDC_FILES) $(PNR_DIR)/wseg.place.odb
-ROUTE_INPUTS = $(SETUP) flow/report.tcl flow/route.tcl $(SDC_FILES) $(PNR_DIR)/wseg.cts.odb
-ECO_INPUTS = $(SETUP) flow/report.tcl flow/eco.tcl $(SDC_FILES) $(PNR_DIR)/wseg.route.odb
-FINAL_INPUTS = $(SETUP) flow/report.tcl flow/final.tcl $(SDC_FILES) $(PNR_DIR)/wseg.eco.odb
+CTS_INPUTS = $(SETUP) flow/report.tcl flow/cts.tcl $(LAYOUT_SDC_FILES) $(PNR_DIR)/wseg.place.odb
+ROUTE_INPUTS = $(SETUP) flow/report.tcl flow/route.tcl $(LAYOUT_SDC_FILES) $(PNR_DIR)/wseg.cts.odb
+ECO_INPUTS = $(SETUP) flow/report.tcl flow/eco.tcl $(LAYOUT_SDC_FILES) $(PNR_DIR)/wseg.route.odb
+FINAL_INPUTS = $(SETUP) flow/report.tcl flow/final.tcl $(LAYOUT_SDC_FILES) $(PNR_DIR)/wseg.eco.odb
 
 .PHONY: all floorplan place groute cts route eco final gds views congestion picture check clean FORCE
 .DELETE_ON_ERROR:
@@ -44,7 +49,7 @@ picture: $(PNR_DIR)/wseg.place.png
 # settings change, so dates alone never redo a stage.
 $(PNR_DIR)/%.inputs: FORCE
 	@mkdir -p $(LOG_DIR) $(REPORTS_DIR)
-	@{ echo "netlist $(PNR_NETLIST) constraints $(PNR_SDC) threads $(PNR_THREADS)"; \
+	@{ echo "netlist $(PNR_NETLIST) threads $(PNR_THREADS)"; \
 	   sha256sum $(sort $(INPUTS_$*)); } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
 
@@ -85,11 +90,9 @@ $(PNR_DIR)/wseg.groute.odb: $(PNR_DIR)/groute.inputs
 	@grep -E '^Total|setup_|$(ROUTER_CONGESTION)' $(REPORTS_DIR)/groute.rpt
 
 # Clock tree and timing repair
-# From here on scan_en is left free in the constraints, so that the shift
-# paths get hold repair along with the functional ones.
 $(PNR_DIR)/wseg.cts.odb: $(PNR_DIR)/cts.inputs
 	@echo "cts: log in $(LOG_DIR)/cts.log"
-	@start=$$(date +%s); WSEG_SCAN_EN_FREE=1 $(call run_router,flow/cts.tcl,$(LOG_DIR)/cts.log); \
+	@start=$$(date +%s); PNR_SDC=$(LAYOUT_SDC) $(call run_router,flow/cts.tcl,$(LOG_DIR)/cts.log); \
 	  echo "cts: $$(( $$(date +%s) - start )) s"
 	@grep -E '^(clock|setup_wns_ps|hold_wns_ps|slvt_share_pct|#)' $(REPORTS_DIR)/cts.rpt
 
@@ -98,7 +101,7 @@ $(PNR_DIR)/wseg.cts.def: $(PNR_DIR)/wseg.cts.odb
 # Global and detailed routing
 $(PNR_DIR)/wseg.route.odb: $(PNR_DIR)/route.inputs
 	@echo "route: log in $(LOG_DIR)/route.log"
-	@start=$$(date +%s); WSEG_SCAN_EN_FREE=1 $(call run_router,flow/route.tcl,$(LOG_DIR)/route.log); \
+	@start=$$(date +%s); PNR_SDC=$(LAYOUT_SDC) $(call run_router,flow/route.tcl,$(LOG_DIR)/route.log); \
 	  echo "route: $$(( $$(date +%s) - start )) s"
 	@grep -E '^(overflow|drc_count|antenna|trunk_nets|gated_trunk_nets|clock|setup_wns_ps|hold_wns_ps|#)' $(REPORTS_DIR)/route.rpt
 
@@ -112,7 +115,7 @@ congestion: $(PNR_DIR)/wseg.cts.odb
 # Repairs on the routed database
 $(PNR_DIR)/wseg.eco.odb: $(PNR_DIR)/eco.inputs
 	@echo "eco: log in $(LOG_DIR)/eco.log"
-	@start=$$(date +%s); WSEG_SCAN_EN_FREE=1 $(call run_router,flow/eco.tcl,$(LOG_DIR)/eco.log); \
+	@start=$$(date +%s); PNR_SDC=$(LAYOUT_SDC) $(call run_router,flow/eco.tcl,$(LOG_DIR)/eco.log); \
 	  echo "eco: $$(( $$(date +%s) - start )) s"
 	@grep -E '^(stray_trunk_nets|moved_instances|drc_count|antenna|trunk_nets|setup_wns_ps|hold_wns_ps)' $(REPORTS_DIR)/eco.rpt
 
@@ -121,9 +124,9 @@ $(PNR_DIR)/wseg.eco.def: $(PNR_DIR)/wseg.eco.odb
 # Fill, checks and the final database
 $(PNR_DIR)/wseg.final.odb: $(PNR_DIR)/final.inputs
 	@echo "final: log in $(LOG_DIR)/final.log"
-	@start=$$(date +%s); WSEG_SCAN_EN_FREE=1 $(call run_router,flow/final.tcl,$(LOG_DIR)/final.log); \
+	@start=$$(date +%s); PNR_SDC=$(LAYOUT_SDC) $(call run_router,flow/final.tcl,$(LOG_DIR)/final.log); \
 	  echo "final: $$(( $$(date +%s) - start )) s"
-	@grep -E '^(drc_count|antenna|trunk_nets|gated_trunk_nets|clock|setup_wns_ps|hold_wns_ps|slvt_share_pct)' $(REPORTS_DIR)/final.rpt
+	@grep -E '^(drc_count|antenna|trunk_nets|gated_trunk_nets|clock|setup_wns_ps|hold_wns_ps|slvt_share_pct)|hold_cells_' $(REPORTS_DIR)/final.rpt
 
 $(PNR_DIR)/wseg.final.def $(PNR_DIR)/wseg.final.v $(PNR_DIR)/wseg.final.spef: $(PNR_DIR)/wseg.final.odb
 
@@ -153,7 +156,8 @@ $(VIEW_DIR)/wseg_%.lib: $(PNR_DIR)/wseg.final.odb flow/views.tcl
 	@echo "views: $@"
 	@VIEW=lib PNR_CORNER=$* VIEW_FILE=$@ $(call run_router,flow/views.tcl,$(LOG_DIR)/view_$*.log)
 
-$(VIEW_DIR)/wseg_%.sdc: $(PNR_DIR)/wseg.final.odb flow/views.tcl constraints/wseg_%.sdc constraints/wseg_common.tcl
+$(VIEW_DIR)/wseg_%.sdc: $(PNR_DIR)/wseg.final.odb flow/views.tcl constraints/wseg_%.sdc constraints/wseg_common.tcl \
+  constraints/wseg_func_ports.tcl
 	@mkdir -p $(VIEW_DIR)
 	@echo "views: $@"
 	@VIEW=sdc PNR_SDC=constraints/wseg_$*.sdc VIEW_FILE=$@ $(call run_router,flow/views.tcl,$(LOG_DIR)/view_$*.log)

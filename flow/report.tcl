@@ -304,3 +304,104 @@ proc constraint_fault_lines {channel} {
   puts $channel "check_setup_lines $setup_lines"
   puts "Constraints: $warnings names matched nothing, $setup_lines lines from the setup check"
 }
+
+# Count hold cells by the class of path that they serve
+# A hold cell is one that hold repair inserted (named hold*). Each chain of
+# them is followed back to its real driver and forward to its real sinks, and
+# the chain's cells go to the first class that applies: a port at either end,
+# an SRAM input, a scan-in pin of a flop, or any other pin.
+proc hold_cell_lines {channel} {
+  set block [ord::get_db_block]
+  set counts [dict create port 0 sram 0 scan 0 other 0]
+  set sink_pins [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match hold* [$inst getName]]} {
+      continue
+    }
+    set class other
+    set ends {}
+
+    # Walk back to the driver
+    set current $inst
+    while 1 {
+      set input_net {}
+      foreach iterm [$current getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          set input_net [$iterm getNet]
+        }
+      }
+      if {$input_net eq ""} {
+        break
+      }
+      if {[llength [$input_net getBTerms]] > 0} {
+        lappend ends port
+        break
+      }
+      set driver {}
+      foreach iterm [$input_net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match hold* [$driver getName]]} {
+        break
+      }
+      set current $driver
+    }
+
+    # Walk forward to the sinks
+    set frontier [list $inst]
+    set visited 0
+    while {[llength $frontier] > 0 && $visited < 1000} {
+      set current [lindex $frontier 0]
+      set frontier [lrange $frontier 1 end]
+      incr visited
+      foreach iterm [$current getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+          continue
+        }
+        set net [$iterm getNet]
+        if {[llength [$net getBTerms]] > 0} {
+          lappend ends port
+        }
+        foreach sink [$net getITerms] {
+          if {![$sink isInputSignal]} {
+            continue
+          }
+          set sink_inst [$sink getInst]
+          if {[string match hold* [$sink_inst getName]]} {
+            lappend frontier $sink_inst
+          } elseif {[[$sink_inst getMaster] isBlock]} {
+            lappend ends sram
+            dict incr sink_pins "macro/[regsub {\[.*} [[$sink getMTerm] getName] {}]"
+          } else {
+            set pin [[$sink getMTerm] getName]
+            if {$pin eq "SI"} {
+              lappend ends scan
+            }
+            dict incr sink_pins "[regsub {x[0-9p]+_ASAP7.*} [[$sink_inst getMaster] getName] {}]/$pin"
+          }
+        }
+      }
+    }
+    foreach candidate {port sram scan} {
+      if {$candidate in $ends} {
+        set class $candidate
+        break
+      }
+    }
+    dict incr counts $class
+  }
+  set total 0
+  foreach class {port sram scan other} {
+    set count [dict get $counts $class]
+    incr total $count
+    puts $channel "hold_cells_$class $count"
+  }
+  puts $channel "hold_cells_total $total"
+  foreach {pin count} [lsort -stride 2 -index 1 -integer -decreasing [dict get $sink_pins]] {
+    if {$count >= 50} {
+      puts $channel "hold_cell_sink $pin $count"
+    }
+  }
+}
