@@ -37,30 +37,21 @@ foreach {name count} $macro_counts {
   set macro_area [expr {$macro_area + $count * $area}]
 }
 
-# Derive the core outline
-# Height snaps to 2.16 um, a whole number of rows (0.27) that keeps the
-# core's north edge on the M4 pitch (0.048), so that macros flush with it have
-# their pins on track. Width snaps to 1.728 um, common to the site (0.054), the
+# Measure utilization at the fixed outline
+# The core's height is a whole number of rows (0.27) that keeps its north edge
+# on the M4 pitch (0.048), so that macros flush with it have their pins on
+# track. Its width is a multiple of 1.728 um, common to the site (0.054), the
 # M5 pitch and the M7 pitch.
-set row_snap 2.16
-set column_snap 1.728
 set core_space_x 1.728
 set core_space_y 2.16
 set scan_area [expr {$cell_area + $scan_extra}]
-set core_target [expr {($scan_area + $macro_area) / $target_utilization}]
-set raw_width [expr {sqrt($core_target * $core_aspect)}]
-set raw_height [expr {$raw_width / $core_aspect}]
-set core_width [expr {round($raw_width / $column_snap) * $column_snap}]
-set core_height [expr {round($raw_height / $row_snap) * $row_snap}]
 set start_utilization [expr {($scan_area + $macro_area) / ($core_width * $core_height)}]
 
 puts "Core outline"
 puts [format "  standard cells      %8d  %10.1f um2" $cell_count $cell_area]
 puts [format "  scan swap of flops  %8d  %10.1f um2 more" $flop_count $scan_extra]
 puts [format "  macros              %8d  %10.1f um2 for the planned 22" $macro_count $macro_area]
-puts [format "  target core area    %.1f um2 at %.0f%%" $core_target [expr {100 * $target_utilization}]]
-puts [format "  raw core            %.2f x %.2f um (aspect %.2f)" $raw_width $raw_height $core_aspect]
-puts [format "  snapped core        %.3f x %.3f um" $core_width $core_height]
+puts [format "  core                %.3f x %.3f um" $core_width $core_height]
 puts [format "  start utilization   %.1f%%" [expr {100 * $start_utilization}]]
 
 # Make die, core and rows

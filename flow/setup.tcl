@@ -7,9 +7,11 @@ set netlist [expr {[info exists ::env(PNR_NETLIST)] ? $::env(PNR_NETLIST) : "bui
 set sdc_file [expr {[info exists ::env(PNR_SDC)] ? $::env(PNR_SDC) : "constraints/wseg_func.sdc"}]
 file mkdir $pnr_dir/reports
 
-# Floorplan targets
-set target_utilization 0.56
-set core_aspect 1.3
+# Floorplan
+# The outline was fixed at RTL freeze: core 300.672 x 231.120 um inside a die
+# of 304.128 x 235.440 um.
+set core_width 300.672
+set core_height 231.120
 set macro_west_offset 25.0
 # Channels after the even slots of each row, west to east. The read-request
 # bank and the first scatter-list bank bring about 790 pins to their channel,

@@ -10,7 +10,6 @@ PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platform
 CELL_LEFS = [f"asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
 PLANNED_MACROS = {"fakeram_256x128": 12, "fakeram_256x64": 8, "fakeram7_64x256": 2}
 UPRIGHT = {"N", "FN"}
-UTILIZATION_TOLERANCE = 1.5
 WEST_OFFSET_TOLERANCE = 1.0
 SIDE_TOLERANCE_UM = 1.0
 
@@ -190,11 +189,13 @@ def check_utilization(checker, layout, sizes, settings):
         width, height = sizes[master]
         cell_area += width * height
     percent = 100 * cell_area / core_area
-    target = 100 * float(settings["target_utilization"])
+    width = (core[2] - core[0]) / layout.units
+    height = (core[3] - core[1]) / layout.units
+    frozen = (float(settings["core_width"]), float(settings["core_height"]))
     faults = []
-    if abs(percent - target) > UTILIZATION_TOLERANCE:
-        faults.append(f"starting utilization {percent:.1f}% is off the target {target:.0f}% by more than {UTILIZATION_TOLERANCE}")
-    checker.report("utilization", faults, f"{percent:.1f}% of {core_area:.0f} um2 with scan flip-flops and macros")
+    if abs(width - frozen[0]) > 0.001 or abs(height - frozen[1]) > 0.001:
+        faults.append(f"core {width:.3f} x {height:.3f} um is not the frozen {frozen[0]:.3f} x {frozen[1]:.3f}")
+    checker.report("utilization", faults, f"{percent:.1f}% of the frozen core, {core_area:.0f} um2, with scan flip-flops and macros")
 
 
 def check_macros(checker, layout, sizes, settings):

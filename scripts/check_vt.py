@@ -8,8 +8,12 @@ import sys
 import time
 
 SLVT_LIMIT_PCT = 25.0
-TARGET_UTILIZATION_PCT = 56.0
-TARGET_ASPECT = 1.3
+FROZEN_OUTLINE_UM = {
+    "die_width": 304.128,
+    "die_height": 235.440,
+    "core_width": 300.672,
+    "core_height": 231.120,
+}
 ROW_SNAP_UM = 2.16
 COLUMN_SNAP_UM = 1.728
 MACROS = ("fakeram_256x128", "fakeram_256x64", "fakeram7_64x256")
@@ -227,18 +231,10 @@ def check_outline(args):
     print(f"outline check: reading {args.def_file}")
     start = measure(args.def_file, masters)
 
-    # Set the tolerances from the snap grids
-    # Width and height each round to their grid, by at most half a step, so
-    # the area and the aspect ratio can each move by the sum of the two
-    # relative errors.
-    snap_error = COLUMN_SNAP_UM / 2 / start["core_width"] + ROW_SNAP_UM / 2 / start["core_height"]
-    utilization_tolerance = TARGET_UTILIZATION_PCT * snap_error
-    aspect_tolerance = TARGET_ASPECT * snap_error
+    # Hold the outline to the one fixed at RTL freeze
     failures = []
-    if abs(start["utilization"] - TARGET_UTILIZATION_PCT) > utilization_tolerance:
-        failures.append("utilization")
-    if abs(start["aspect"] - TARGET_ASPECT) > aspect_tolerance:
-        failures.append("aspect")
+    if not same_outline(start, FROZEN_OUTLINE_UM):
+        failures.append("frozen_outline")
 
     lines = [
         f"def {args.def_file}",
@@ -249,9 +245,9 @@ def check_outline(args):
         f"cells {start['cells']} area_um2 {start['cell_area']:.1f}",
         f"macros {start['macros']} area_um2 {start['macro_area']:.1f}",
         f"taps_left_out {start['taps']}",
-        f"start_utilization_pct {start['utilization']:.2f} target {TARGET_UTILIZATION_PCT:.0f} "
-        f"tolerance {utilization_tolerance:.2f}",
-        f"core_aspect {start['aspect']:.4f} target {TARGET_ASPECT} tolerance {aspect_tolerance:.4f}",
+        f"frozen_die_um {FROZEN_OUTLINE_UM['die_width']:.3f} x {FROZEN_OUTLINE_UM['die_height']:.3f} "
+        f"core_um {FROZEN_OUTLINE_UM['core_width']:.3f} x {FROZEN_OUTLINE_UM['core_height']:.3f}",
+        f"start_utilization_pct {start['utilization']:.2f}",
     ]
 
     # Compare with the floorplan report
