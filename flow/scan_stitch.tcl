@@ -168,53 +168,71 @@ proc check_scan_chains {block} {
   return $chains
 }
 
-# Order units of flip-flops by place and cut them into chains of equal length.
-# Each chain takes a horizontal band of the units and runs through it in
-# columns, up one and down the next. Returns a list of chains of instances.
-proc scan_order {units count} {
-  set total 0
-  foreach unit $units {
-    incr total [llength [lindex $unit 2]]
-  }
-  set units [lsort -integer -index 1 $units]
+# Order placed items in columns, up one and down the next. Each item is
+# {x y payload}, and the payloads come back in chain order.
+proc scan_serpentine {items} {
+  set xs [lmap item $items {lindex $item 0}]
+  set ys [lmap item $items {lindex $item 1}]
+  set left [tcl::mathfunc::min {*}$xs]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - $left + 1}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
 
-  set bands {}
-  set band {}
+  # Columns of this width balance the wire up and down against the wire across
+  set column [expr {max(1.0, sqrt(3.0 * $width * $height / [llength $items]))}]
+  set keyed {}
+  foreach item $items {
+    lassign $item x y payload
+    set index [expr {int(($x - $left) / $column)}]
+    lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] $payload]
+  }
+  return [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+}
+
+# Order units of flip-flops and cut them into chains of equal length. Units
+# are {x y members clock_net}. Units of one clock net within one square of the
+# grid form a group, the groups run in columns over the die, and each group
+# runs in columns inside. Neighbours on a chain then mostly hang on one branch
+# of the clock tree: a link between two gated branches meets their skew on its
+# hold path, and such links took most of the hold cells of the first layouts.
+proc scan_order {units count group_size} {
+  set groups [dict create]
+  foreach unit $units {
+    lassign $unit x y members net
+    dict lappend groups [list $net [expr {$x / $group_size}] [expr {$y / $group_size}]] $unit
+  }
+  set placed {}
+  dict for {key group} $groups {
+    set xs [lmap unit $group {lindex $unit 0}]
+    set ys [lmap unit $group {lindex $unit 1}]
+    set x [expr {round(double([tcl::mathop::+ {*}$xs]) / [llength $xs])}]
+    set y [expr {round(double([tcl::mathop::+ {*}$ys]) / [llength $ys])}]
+    set inside [scan_serpentine [lmap unit $group {list [lindex $unit 0] [lindex $unit 1] [lindex $unit 2]}]]
+    lappend placed [list $x $y $inside]
+  }
+  set items {}
+  foreach group [scan_serpentine $placed] {
+    lappend items {*}$group
+  }
+
+  # Cut between units, so that a synchronizer's two stages stay together
+  set total 0
+  foreach members $items {
+    incr total [llength $members]
+  }
+  set chains {}
+  set order {}
   set taken 0
   set chain 1
-  foreach unit $units {
-    lappend band $unit
-    incr taken [llength [lindex $unit 2]]
+  foreach members $items {
+    lappend order {*}$members
+    incr taken [llength $members]
     if {$taken * $count >= $total * $chain && $chain < $count} {
-      lappend bands $band
-      set band {}
+      lappend chains $order
+      set order {}
       incr chain
     }
   }
-  lappend bands $band
-
-  set chains {}
-  foreach band $bands {
-    set xs [lmap unit $band {lindex $unit 0}]
-    set ys [lmap unit $band {lindex $unit 1}]
-    set left [tcl::mathfunc::min {*}$xs]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - $left + 1}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] + 1}]
-
-    # Columns of this width balance the wire up and down against the wire across
-    set column [expr {max(1.0, sqrt(3.0 * $width * $height / [llength $band]))}]
-    set keyed {}
-    foreach unit $band {
-      lassign $unit x y
-      set index [expr {int(($x - $left) / $column)}]
-      lappend keyed [list $index [expr {$index % 2 ? -$y : $y}] [lindex $unit 2]]
-    }
-    set order {}
-    foreach unit [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {
-      lappend order {*}[lindex $unit 2]
-    }
-    lappend chains $order
-  }
+  lappend chains $order
   return $chains
 }
 
@@ -263,14 +281,15 @@ foreach clock {core_clk ring_clk} {
     if {[dict exists $pairs $name]} {
       lappend members [dict get $pairs $name]
     }
-    lappend list [list {*}[$inst getLocation] $members]
+    lappend list [list {*}[$inst getLocation] $members [[[$inst findITerm CLK] getNet] getName]]
   }
   dict set units $clock $list
   puts "scan stitch: $clock has [llength [dict get $flops $clock]] scan flip-flops and [dict size $pairs] synchronizers"
 }
 
-set chains [scan_order [dict get $units core_clk] 16]
-lappend chains {*}[scan_order [dict get $units ring_clk] 1]
+set group_size [expr {10 * [$block getDbUnitsPerMicron]}]
+set chains [scan_order [dict get $units core_clk] 16 $group_size]
+lappend chains {*}[scan_order [dict get $units ring_clk] 1 $group_size]
 
 # Link each chain from scan_in through SI and QN to scan_out
 set inverter [$db findMaster INVx2_ASAP7_75t_L]
