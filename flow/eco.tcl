@@ -105,6 +105,28 @@ foreach entry $crowded {
   lappend moved $load
 }
 
+# Repair the hold that detailed routing left
+# The routed wires can leave a few paths a picosecond or two short of hold at
+# the fast corner. Hold repair on the extracted parasitics of the routed
+# database adds delay cells, which are legalized and routed like the moved
+# loads above.
+read_spef $pnr_dir/wseg.route.spef
+set present [dict create]
+foreach inst [$block getInsts] {
+  dict set present [$inst getName] 1
+}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin 2
+set_dont_use $hold_cells
+set added 0
+foreach inst [$block getInsts] {
+  if {![dict exists $present [$inst getName]]} {
+    lappend moved $inst
+    incr added
+  }
+}
+puts $channel "hold_cells_added $added"
+
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $moved} {
@@ -132,7 +154,7 @@ foreach load $moved {
     }
     lappend rerouted $net
   }
-  puts "Moved [$load getName] to [$load getLocation]"
+  puts "Placed [$load getName] at [$load getLocation]"
 }
 puts $channel "moved_instances [llength $moved] rerouted_nets [llength $rerouted]"
 

@@ -117,7 +117,7 @@ $(PNR_DIR)/wseg.eco.odb: $(PNR_DIR)/eco.inputs
 	@echo "eco: log in $(LOG_DIR)/eco.log"
 	@start=$$(date +%s); PNR_SDC=$(LAYOUT_SDC) $(call run_router,flow/eco.tcl,$(LOG_DIR)/eco.log); \
 	  echo "eco: $$(( $$(date +%s) - start )) s"
-	@grep -E '^(stray_trunk_nets|moved_instances|drc_count|antenna|trunk_nets|setup_wns_ps|hold_wns_ps)' $(REPORTS_DIR)/eco.rpt
+	@grep -E '^(stray_trunk_nets|moved_instances|hold_cells_added|drc_count|antenna|trunk_nets|setup_wns_ps|hold_wns_ps)' $(REPORTS_DIR)/eco.rpt
 
 $(PNR_DIR)/wseg.eco.def: $(PNR_DIR)/wseg.eco.odb
 

@@ -15,8 +15,10 @@ set core_height 231.120
 set macro_west_offset 25.0
 # Channels after the even slots of each row, west to east. The read-request
 # bank and the first scatter-list bank bring about 790 pins to their channel,
-# against 540 to 560 elsewhere, so theirs is wider.
-set macro_channels {8.0 8.0 12.0 8.0 8.0}
+# against 540 to 560 elsewhere, so theirs is wider. With the dispatcher's
+# lists, global routing overflowed in that channel and in the context banks'
+# channel, so both are 2 um wider than before.
+set macro_channels {8.0 10.0 14.0 8.0 8.0}
 set macro_gap 0.1
 set macro_halo_x 2.0
 set macro_halo_y 2.16
