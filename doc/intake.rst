@@ -184,8 +184,9 @@ Handles and error completions
 S2 pushes a handle into a four-entry queue that drives ``msg_*``, or an error
 entry into a four-entry queue that drives ``err_*``. A message is issued only
 while both queues can take every message in S1 and S2 and this one, so the
-pipeline never has to stop for a full queue. With ``msg_ready`` high, four
-entries are enough for one message a cycle.
+pipeline never has to stop for a full queue. The dispatcher takes a handle
+every cycle (it has room for every slot), so only the error queue can
+fill, while ``cpl_ready`` holds completions back.
 
 .. list-table::
    :header-rows: 1

@@ -383,17 +383,56 @@ order of these edges.
 - The MSN of a send is the context's next MSN at acceptance, which then
   increments by one, modulo 2^32. RDMA writes, read responses and refused
   messages leave the MSN alone.
-- One port stalled (ready low) never stops the other port: the block hands
-  at most ``LANES`` - 1 lanes to one port.
+- One port stalled (ready low) slows the other port, and stops it once the
+  stalled port's messages fill a store. The block hands at most ``LANES`` - 1
+  lanes to one port, so the other port keeps at least one lane and gets at
+  least one descriptor every eight cycles while its messages are taken in.
+  Both inputs are in-order streams shared by the two ports, and the stalled
+  port's messages keep their slots. Both inputs stop as soon as the oldest
+  message that has no slot yet finds its store full, whichever port it is
+  for, and they stay stopped until the stalled port resumes (see Capacity).
 
 Capacity
 --------
 
-The block holds up to 256 work requests and 128 read responses that are
-accepted and not yet fully cut, and up to 32 accepted messages waiting for
-each descriptor port. When a message can't be stored or queued, ``wr_ready``
-or ``rr_ready`` stays low until there is room. So a port that stays stalled
-stops the other port only after at least 32 messages wait for it.
+A work request holds its WQE slot from its acceptance until its lane has
+built its last descriptor, whether or not that descriptor has left. A read
+response holds its read-request slot until its lane reads the slot at its
+first segment, and then holds only its lane. The block has 256 WQE slots and
+128 read-request slots. Accepted messages can wait for their ports in any
+order of ports and QPs, so only the slots limit what is accepted.
+
+A message takes its slot in the intake, a few cycles after its acceptance.
+When no slot of its kind is free, the intake stops with that message and
+every message accepted after it, and ``wr_ready`` and ``rr_ready`` fall
+once the input registers behind it are full. The intake then holds a few
+accepted messages without a slot:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Messages offered back to back
+     - Accepted without a slot when both readies stay low
+   * - Read responses, or work requests without SGEs (one beat)
+     - 4 read responses, 3 work requests
+   * - Work requests of two beats (1 to 4 SGEs)
+     - 2
+   * - Work requests of three beats or more
+     - 1
+
+For example, with ``desc1_ready`` low and only port-1 messages of several
+segments each, ``wr_ready`` stays low once 258 work requests of two beats are
+accepted and not fully cut. With read responses of several segments, both
+readies stay low once 139 are accepted: 128 in slots, 7 in the port's lanes
+and 4 in the intake. The intake starts again in acceptance order as soon as
+a slot of the waiting message's kind is freed. A message for a disabled QP
+also waits for a slot before it is refused.
+
+Apart from a full store, ``wr_ready`` and ``rr_ready`` are low only for short
+stalls: a context bank conflict, a scatter write that waits for its bank, a
+ring access being issued, an error completion that can't be queued while
+``cpl_ready`` is low, and the clear after a core reset. With ``cpl_ready``
+high, none of them holds the readies low for more than 64 cycles.
 
 Throughput and latency
 ----------------------

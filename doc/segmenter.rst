@@ -123,54 +123,145 @@ works as in the WQE store, without the permutation.
 Dispatcher
 ----------
 
-Each port has a queue of 32 handles: a head register in front of a ring of
-32 entries that holds at most 31. ``msg_ready`` is low while the queue of
-``msg_port`` is full. A handle carries the slot, the read flag and the QP
-(19 bits), and the port is known from its queue.
+The dispatcher keeps every handle that the intake has offered and no lane
+has taken yet. It can hold all of them at once, so ``msg_*`` has no ready and
+only a full store stops the intake (see the interface document, section
+Capacity).
 
-A lane holds a QP on a port while it cuts one of the QP's messages, has one
-waiting behind it, or still holds the QP's last descriptor in its descriptor
-register. Every cycle the dispatcher looks for a lane for three candidates:
-the head of each port, and the handle offered on ``msg_*`` when its port's
-queue is empty. For each candidate it takes, in this order:
+Handles and lists
+~~~~~~~~~~~~~~~~~
 
-#. the lane that holds the candidate's QP on the same port. The candidate
-   queues there if the lane cuts the QP's message and has fewer than two
-   handles waiting, and starts there if the lane cuts nothing. It waits if
-   the lane's queue is full, or if the lane holds only the QP's last
-   descriptor while it cuts a message of another QP.
-#. an idle lane of the port. A lane is idle when it cuts nothing and its
+A handle is numbered by its slot: WQE slot s is handle s (0 to 255) and
+read-request slot s is handle 256 + s (256 to 383). A slot is taken by
+exactly one message until it is freed, and it is freed only after the
+dispatcher has handed the handle out, so the number names one waiting
+message.
+
+The waiting handles stand in linked lists over one table of 384 entries.
+Entry h holds the number of the handle that follows h in its list (9 bits)
+and that handle's QP (10 bits). There are two port lists and one list for
+each lane:
+
+.. list-table::
+   :header-rows: 1
+
+   * - List
+     - Holds
+     - Order
+   * - Port list 0 and 1
+     - Handles of the port that wait for a lane
+     - Acceptance order of the port
+   * - Lane list 0 to ``LANES`` - 1
+     - Handles of the QP that the lane holds, beyond its two wait entries
+     - Acceptance order of that QP on the lane's port
+
+Each list has a valid bit, a head and a tail. A port list also keeps its
+head's QP, and a lane list its QP and port, which all its handles share. A
+handle is in exactly one list, or in a lane's wait entries, or handed to a
+lane.
+
+Each cycle a list takes at most one push at its tail and one pop at its
+head:
+
+* A push onto an empty list loads the head (and QP) and the tail. A push
+  onto a list that holds handles writes the new handle into the tail's
+  entry and moves the tail.
+* A pop loads the head from the head's entry. When the popped head is the
+  only handle, the list becomes empty, or takes the handle pushed in the
+  same cycle as its new head without a table read.
+
+The table has three read ports and two write ports. Each port list reads
+its head's entry (19 bits) every cycle, because which port pops is decided
+late in the cycle. The lane lists share one read port of 9 bits, addressed
+by a register (see Lane lists). A push onto a port list writes 19 bits in
+the same cycle. A push onto a lane list writes the 9-bit number one cycle
+later, because the lane's tail is known only late in the cycle. A refill
+that reads that entry in the cycle of the write takes the new value. Every
+pop therefore reads the table from a registered address, and the QP that
+decides where the new head goes is in a register from the start of the
+next cycle (design review item R14).
+
+Where a handle goes
+~~~~~~~~~~~~~~~~~~~
+
+A lane owns a QP on a port while it cuts one of the QP's messages, or while
+its wait entries or its list hold the QP's handles. Every cycle the
+dispatcher looks for a lane for three candidates: the head of each port
+list, and the handle offered on ``msg_*`` when its port list is empty. For
+each candidate it takes the first of these that applies:
+
+#. A lane whose list holds the candidate's QP on the same port. The
+   candidate moves to the tail of that list.
+#. A lane that owns the candidate's QP on the same port. The candidate is
+   handed to the lane if fewer than two wait entries are used, and moves to
+   the lane's list if both are used.
+#. A lane that holds the QP's last descriptor in its descriptor register.
+   The candidate is handed to it if the lane cuts nothing and its wait
+   entries and list are empty. It waits at its port's head while the lane
+   cuts another QP, until the arbiter has taken the descriptor.
+#. An idle lane of the port, the lowest-numbered one. A lane is idle when
+   its list and wait entries are empty, and it either cuts nothing and its
    descriptor register is empty or holds a descriptor for the same port, or
-   when it builds the last segment of a message for the same port with
-   nothing waiting. An empty lane is only taken while the port holds fewer
-   than ``LANES`` - 1 lanes.
+   it is in the one cycle in which it builds the last segment of a message
+   for the same port and can take its next message. Such a lane takes the
+   handle in that cycle and never puts it into its wait entries, so a lane
+   never owns two QPs. An empty lane is only taken while the port holds
+   fewer than ``LANES`` - 1 lanes.
 
-A handle never queues behind a message of another QP, so a long message
-holds up its own QP only. The handles waiting in a lane are therefore
-always of the QP that the lane cuts.
+A handle handed to a lane starts there in the same cycle if the lane can
+take a message, and otherwise enters the lane's wait entries, which the
+lane takes from in later cycles before anything else. Only a port head
+moves into a lane list. The offered handle takes cases 2 to 4 only without
+a move, and otherwise is pushed onto its port list and is decided as the
+head in the next cycle.
 
-One handle is handed out a cycle, and only the oldest handle of a port can
-go. A head goes first, and when both heads can go the ports take turns. The
-offered handle goes only when neither head can, and otherwise enters its
-queue as usual. A lane that can take a handle in that cycle loads it
-directly. Otherwise the handle waits in the lane's two-entry queue in the
-dispatcher.
+One port head goes a cycle, whether to a lane or to a lane list. When both
+heads can go the ports take turns, port 0 first after reset. The offered
+handle goes only when neither head can, and otherwise is pushed onto its
+port list.
 
-A lane's last descriptor keeps the lane on its QP and port until the
-arbiter has taken it, as far as that QP is concerned. The QP's next message
-can only go to this lane, and it waits rather than queue behind another QP,
-so it can't overtake the descriptor. Another QP of the same port may start
-in the lane meanwhile, because the descriptor register is emptied in order
-before the lane builds its next descriptor, and the lane stays on the same
-port.
+A head whose QP's lane has no wait room moves aside, so a long message no
+longer holds up the other QPs of its port (design review item R12). A head
+still holds up its port while no lane qualifies for it (the port holds
+``LANES`` - 1 lanes, all busy) and, briefly, in case 3.
+
+Lane lists and wait entries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lane whose list holds handles and whose wait entries have room is
+refilled from its list, one lane a cycle. The lane is chosen one cycle
+ahead, in turn from the lane after the last one chosen, and its head is
+registered as the table's read address. The choice holds in the next
+cycle, because the chosen list loses its head only by a refill and its wait
+entries gain a handle only by a refill. The lane being refilled is left out
+of the next choice. A handle is handed to a lane's wait entries from a port
+head only while the lane's list is empty, so a refill and a hand-out never
+meet in one lane.
+
+While its list or wait entries hold handles, a lane stays on their QP and
+port even if it cuts nothing. It counts as one of its port's lanes, and no
+other QP may start in it. The list empties only through the lane's own wait
+entries, in order, so every later handle of the QP stays behind it. A lane,
+its wait entries and its list always hold one QP on one port.
+
+Ports and reset
+~~~~~~~~~~~~~~~
+
+A port holds at most ``LANES`` - 1 lanes, counting lanes that cut, hold a
+descriptor, or have wait entries or a list of the port. A stalled port keeps
+its lanes and its lists, and the other port keeps at least one lane.
+
+The dispatcher's reset, from the core reset, clears the valid bits of every
+list, the wait counts, the port turn and the refill choice. Heads, tails,
+wait entries and the table are not reset: each is read only while a valid
+bit or count covers it. The stores, the intake and the lanes are reset on
+the same edge, so no slot is left taken by a handle that the dispatcher has
+dropped.
 
 The dispatcher matches on QP and port together. Two messages of one QP whose
 context named different ports at their acceptance can therefore be cut at
 the same time by two lanes. Their descriptors leave on different ports, and
 order on each port is kept.
-
-A stalled port fills its own queue and its own lanes. The other port keeps
-at least one lane, because one port never holds more than ``LANES`` - 1.
 
 Walker lane
 -----------
@@ -279,7 +370,7 @@ Latency
 ~~~~~~~
 
 The first descriptor of a message reaches its port in nine edges from the
-edge of the ``msg_valid`` and ``msg_ready`` handshake, when no other message
+edge on which ``msg_valid`` is high, when no other message
 competes for the banks, the WQE store or the port.
 
 .. list-table::
@@ -475,8 +566,8 @@ Queue sizes
 
    * - Queue
      - Size
-   * - Port queue in the dispatcher
-     - 32 handles per port
+   * - Handles in the dispatcher's lists
+     - 384, every WQE and read-request slot
    * - Handles waiting in a lane
      - 2, besides the message being cut and the last descriptor
    * - WQE slots
@@ -500,11 +591,9 @@ Stalls
 
    * - Where
      - Waits while
-   * - ``msg_ready``
-     - the handle's port queue holds 32 handles
-   * - Head of a port queue
-     - its QP's lane has two handles waiting, its QP's last descriptor waits
-       in a lane that cuts another QP, or no lane qualifies
+   * - Head of a port list
+     - its QP's last descriptor waits in a lane that cuts another QP, or no
+       lane qualifies
    * - Lane, phase 0
      - the window or the message's fields are missing
    * - Lane, phase 2

@@ -43,7 +43,8 @@ Units
      - 2 x ``fakeram7_64x256``, even slots in bank 0, odd in bank 1
    * - Dispatcher
      - ``wseg_dispatch``
-     - Keeps acceptance order per descriptor port and hands messages to lanes
+     - Keeps acceptance order per descriptor port in linked lists over all
+       384 slots and hands messages to lanes
      - none
    * - Bank crossbar
      - ``wseg_xbar``
@@ -106,9 +107,11 @@ Queues
 ~~~~~~
 
 The WQE store has 256 slots and the read-request queue 128. Both are managed
-by free lists, so a long message ties up only its own slot. Each descriptor
-port has an acceptance-order queue of 32 messages. One port can hold at most
-``LANES`` - 1 lanes, so a stalled port leaves a lane to the other.
+by free lists, so a long message ties up only its own slot. The dispatcher
+keeps each descriptor port's acceptance order in linked lists over all 384
+slots, so the stores and not the order limit what is accepted. One port can
+hold at most ``LANES`` - 1 lanes, so a stalled port leaves a lane to the
+other until its messages fill a store.
 
 Clocks and resets
 -----------------
@@ -286,12 +289,13 @@ The logic band between the rows holds the intake at the west end, the
 crossbar beside the scatter-list channels, then the lanes, which continue over
 the full height east of the rows, and the arbiter against the east edge.
 
-The outline is a rectangle of about 1.3:1 at 56% starting utilization,
-counting the standard cells of the scan netlist and the macros. The core
-area is therefore (cell area + 25,584 um2) / 0.56. The floorplan script
-derives the width and height from that area and the aspect ratio, snapped to
-the row and track grids, and prints the derivation. The outline is fixed at
-RTL freeze.
+The outline was derived at RTL freeze as a rectangle of about 1.3:1 at 56%
+starting utilization, counting the standard cells of the scan netlist and the
+macros (25,584 um2), snapped to the row and track grids. It is now fixed: the
+core is 300.672 x 231.120 um in a die of 304.128 x 235.440 um. The floorplan
+script takes these figures and reports the starting utilization at that
+outline. The dispatcher's linked lists, added after freeze, raise it from
+55.8% to 62.5% (r17).
 
 Power grid
 ----------

@@ -100,7 +100,6 @@ module wseg
   logic [7:0]            msg_slot;
   logic [9:0]            msg_qp;
   logic                  msg_port;
-  logic                  msg_ready;
 
   // Completions
   logic                  err_valid;
@@ -188,7 +187,6 @@ module wseg
     .msg_slot       (msg_slot),
     .msg_qp         (msg_qp),
     .msg_port       (msg_port),
-    .msg_ready      (msg_ready),
     .err_valid      (err_valid),
     .err_data       (err_data),
     .err_ready      (err_ready),
@@ -255,12 +253,12 @@ module wseg
   ) u_dispatch (
     .clk              (core_clk),
     .rst_n            (dispatch_rst_n_q),
+    .scan_en          (scan_en),
     .msg_valid        (msg_valid),
     .msg_is_read      (msg_is_read),
     .msg_slot         (msg_slot),
     .msg_qp           (msg_qp),
     .msg_port         (msg_port),
-    .msg_ready        (msg_ready),
     .lane_active      (lane_active),
     .lane_active_qp   (lane_active_qp),
     .lane_active_port (lane_active_port),

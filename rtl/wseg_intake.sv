@@ -42,7 +42,6 @@ module wseg_intake (
   output logic [7:0]         msg_slot,
   output logic [9:0]         msg_qp,
   output logic               msg_port,
-  input  logic               msg_ready,
 
   // Error completions
   output logic               err_valid,
@@ -685,7 +684,7 @@ module wseg_intake (
   logic [48:0] error_new;
 
   assign handle_push = s2_live && (wr_accepted || rr_accepted);
-  assign handle_pop  = msg_valid && msg_ready;
+  assign handle_pop  = msg_valid;
   assign handle_new  = {s2_read,
                         s2_read ? {1'b0, rrq_free_slot} : wqe_free_slot,
                         s2_qp,
