@@ -2,9 +2,13 @@ Design review
 =============
 
 The plan was reviewed before design work by reviewers who had only the
-requirements and the plan, and later by a second reading of the plan. Each
-row gives a case that broke the plan, how it was fixed and what covers it now.
-A finding whose cover has not yet run is marked as open.
+requirements and the plan, and later by a second reading of the plan. Items
+R11 to R14 come from a review of the design after RTL freeze, and D1 to D7
+from a review of the specification of the dispatcher change that followed,
+by a reviewer who had no part in it and had the requirements, the plan and
+that specification. Each row gives a case that broke the design, how it was
+fixed and what covers it now. A finding whose cover has not yet run is
+marked as open.
 
 .. list-table::
    :header-rows: 1
@@ -135,3 +139,95 @@ A finding whose cover has not yet run is marked as open.
      - high
      - The dispatcher matches a lane by QP and port.
      - Murphi model of message ordering, ``model_lane_two_ports`` case
+   * - R11
+     - With ``desc1_ready`` low, port 1's 32-entry order filled, the next
+       port-1 request waited in the intake and ``wr_ready`` fell with fewer
+       than 100 WQE slots in use. Port 0 stopped behind it, more than 150
+       slots stayed unused, and the intake's hold on a full store could not
+       be reached.
+     - high
+     - The order of each port is kept in linked lists over all 384 slots, so
+       only a full store holds ``wr_ready`` or ``rr_ready`` low. The outline
+       stays as fixed at freeze.
+     - Testbench run ``long_message`` (stores filled behind a stalled port),
+       Murphi model of message ordering, mutant check
+   * - R12
+     - QP 10 posted a 1 MiB RDMA write and three sends. Two sends filled lane
+       0's wait entries, the third became port 0's head with no room, and
+       every later port-0 message queued behind it until the stores filled
+       and ``wr_ready`` fell, with seven lanes idle.
+     - high
+     - A head whose QP's lane has no wait room moves to that lane's own list,
+       and the lane refills its wait entries from it.
+     - Testbench run ``long_message`` (this sequence), Murphi model of
+       message ordering
+   * - R13
+     - With ``desc1_ready`` low and sends for both ports, freed slots were
+       refilled by port-1 messages until all 256 held them, and
+       ``wr_ready`` stayed low. The claim that a stalled port never stops
+       the other was false.
+     - high, stated
+     - None inside the block, since both inputs are shared in-order streams.
+       The interface states the behaviour and its figures (Ordering,
+       Capacity).
+     - Testbench run ``long_message`` (the figures of Capacity)
+   * - R14
+     - Handing out heads on consecutive cycles needed the next handle and
+       then its QP, two 384-way reads in series against about 785 ps.
+     - medium
+     - Each table entry holds the next handle and that handle's QP, so a pop
+       is one read from a registered head.
+     - Synthesis of the dispatcher alone at the slow corner, placed timing
+   * - D1
+     - A handle waiting in a lane's wait entries while the lane cut nothing
+       matched no case, so the QP's next message could start in another
+       lane and leave first.
+     - high
+     - A lane owns the QP of its wait entries and list as well as the one it
+       cuts, and a candidate matches the owner.
+     - Murphi model of message ordering, testbench runs
+   * - D2
+     - A lane building its last segment counted as idle with a handle in its
+       wait entries, so another QP could be handed to it and a handle lost.
+     - medium
+     - A lane is idle only with empty wait entries and an empty list.
+     - Murphi model of message ordering, testbench runs
+   * - D3
+     - The lane-list refill picked its lane by round robin and then read the
+       table through an 8:1 mux of heads, about 870 ps against 717.
+     - high
+     - The refill lane is chosen a cycle ahead and its head registered,
+       predecoded, as the read address. A lane-list write lands a cycle late
+       from registers, with a bypass to the refill read.
+     - Synthesis of the dispatcher alone at the slow corner, placed timing
+   * - D4
+     - The table needs three read ports and two write ports, about 27,000 to
+       34,000 instances rather than the 18,000 planned.
+     - medium
+     - Each entry has its own clock gate, only the next-handle field has a
+       write multiplexer, and the lane lists read 9 bits. The dispatcher
+       alone synthesizes to 29,692 instances.
+     - Synthesis of the dispatcher alone, utilization at the fixed outline
+   * - D5
+     - The ordering rule said the other port keeps going while slots of its
+       own kind are free, but the intake stops at its oldest message, so a
+       full read-request store behind a stalled port stops work requests
+       for the other port too.
+     - medium
+     - The interface states that both inputs stop as soon as the oldest
+       message without a slot finds its store full.
+     - Testbench run ``long_message``
+   * - D6
+     - The capacity figures left out read responses in lanes, which no
+       longer hold their slot, so ``rr_ready`` stays high up to ``LANES``
+       messages longer than stated.
+     - low
+     - The interface gives when each kind frees its slot and the counts at
+       the stop.
+     - Testbench run ``long_message``
+   * - D7
+     - The statement that a long message holds up only its own QP was false
+       while a head waits for a lane of a port at its limit.
+     - low
+     - The statement was corrected.
+     - Document only
