@@ -17,7 +17,7 @@ verifier into ``build/model/``, compiles it with ``-O2 -mcx16``, runs it on
 two threads with a time-out of five minutes, and prints one line per
 model::
 
-   model ordering: PASS, no error found, 675272 states in 76 s
+   model ordering: PASS, no error found, 640140 states in 93 s
    model context: PASS, no error found, 452817 states in 54 s
 
 The target fails when a model finds an error, when a cover property is
@@ -37,10 +37,10 @@ every reachable state a state with the property can still be reached.
      - States
      - Run time
    * - ``murphi/ordering.m``
-     - 2 QPs, 2 lanes, 2 ports, 2 WQE slots, 2 read-request slots,
-       3 messages in flight, 1 or 2 segments
-     - 675,272
-     - 76 s
+     - 2 QPs, 3 lanes, 2 ports, 2 WQE slots, 2 read-request slots, one wait
+       entry per lane, 3 messages in flight, 1 or 2 segments
+     - 640,140
+     - 93 s
    * - ``murphi/context.m``
      - 2 banks, QP 0 and QP 4 in bank 0, QP 1 in bank 1, 2 clear rows,
        2-bit MSN, at most 3 accesses in flight or waiting
@@ -51,8 +51,9 @@ Message ordering model
 ----------------------
 
 The model holds the messages as the hardware carries them, plus a
-reference list per QP in acceptance order. Every rule is one step of one
-unit.
+reference list per QP in acceptance order. The dispatcher's port lists and
+lane lists are linked through one table, as in the RTL, and every rule is
+one step of one unit.
 
 .. list-table:: Steps of the ordering model
    :header-rows: 1
@@ -60,20 +61,33 @@ unit.
    * - Step
      - Behaviour in the model
    * - Intake acceptance
-     - A work request takes a free WQE slot and a read response takes a free
-       read-request slot. The slot is filled with the message's own data and
-       the message is appended to the acceptance-order queue of its QP's
-       port. Same-cycle acceptance of a work request and a read response is
+     - A work request takes a WQE slot and a read response takes a
+       read-request slot, and its handle is pushed onto the list of its QP's
+       port. When every slot of its kind is held, the message waits in the
+       intake and no later message is accepted until a slot of that kind is
+       freed. Same-cycle acceptance of a work request and a read response is
        covered in both orders.
    * - Dispatch
-     - Only the oldest message of a port is handed out. It queues behind the
-       lane that holds its QP on the same port, or else takes an idle lane
-       while the port holds fewer than ``LANES`` - 1 lanes.
+     - One port head goes per step. It moves to the tail of the lane list
+       that holds its QP on the same port. Otherwise it goes to the lane
+       that owns its QP on the same port, into the wait entry or, when the
+       wait entry is full, into the lane's list. Otherwise it goes to the
+       lane that holds its QP's last descriptor, once that lane cuts nothing
+       and has no wait entry or list, and waits while that lane cuts another
+       QP. Otherwise it takes an idle lane of the port. An empty lane is only
+       taken while the port holds fewer than ``LANES`` - 1 lanes, counting
+       lanes that only hold a list.
+   * - Lane list refill
+     - A lane whose list holds handles and whose wait entry is free takes
+       the head of its list. Any such lane can be refilled in a step.
    * - Lane
-     - A lane cuts one segment into its descriptor register. A work request
-       reads its WQE slot at every segment and frees the slot at its last
-       cut. A read response copies its slot into lane registers at its first
-       cut and frees the slot there.
+     - A lane that cuts nothing starts a handed handle at once, otherwise
+       the handle waits in the wait entry. A lane cuts one segment into its
+       descriptor register. A work request reads its WQE slot at every
+       segment and frees the slot at its last cut. A read response copies
+       its slot into lane registers at its first cut and frees the slot
+       there. The last cut and the start of the oldest waiting handle are
+       one step.
    * - Arbiter
      - A descriptor moves from a lane into its port's output register or
        skid buffer (two entries).
@@ -89,11 +103,19 @@ unit.
 
 The checks are as follows.
 
+* Handles: every list is linked from its head to its tail, and every
+  stored message is in exactly one place (a port list, a lane list, a wait
+  entry or a lane) until its last cut. A lane list only holds handles of
+  the lane's QP and port, and a handle waits in a lane only while the lane
+  cuts.
 * Ownership: a slot is freed exactly once and only by the message that
   holds it, a WQE slot is held until the last cut and a read-request slot
   until the lane has copied it, every held slot belongs to a live message,
-  a QP holds at most one lane per port, a lane holds one QP on one port,
-  and a port holds at most ``LANES`` - 1 lanes.
+  and a store never holds more messages than it has slots. A QP holds at
+  most one lane per port, counting the lane that holds its last
+  descriptor. A lane, its wait entry and its list hold one QP on one port,
+  and its descriptor register holds a descriptor for the same port. A port
+  holds at most ``LANES`` - 1 lanes.
 * Data: every descriptor carries its own message's slot contents, and a
   slot is never read after it was freed.
 * Order: per QP and port, messages leave in acceptance order, their
@@ -101,30 +123,68 @@ The checks are as follows.
   QP, and the completion follows the last descriptor and keeps the same
   order.
 * Progress: every accepted message completes, except a message with a
-  descriptor still to send on a port that has stalled for ever. The
-  messages of the other port still complete.
+  descriptor still to send on a port that has stalled for ever, and a
+  message that waits in the intake while the stalled port's messages hold
+  every slot of its kind. The messages of the other port still complete.
 
 Note that a stalled port keeps its WQE and read-request slots. Once its
-messages hold every slot, new requests for the other port also wait on
-``wr_ready`` or ``rr_ready``, because both ports share one intake. The
-model checks the messages already accepted, not the rate of new ones.
+messages hold every slot of one kind, the next message of that kind waits
+in the intake and holds up the messages behind it for both ports, because
+both ports share one intake. The model checks the messages already
+accepted, including the one that waits in the intake, not the rate of new
+ones.
 
-Cover properties confirm that the run reaches two QPs queued on one port,
-one QP with messages on both ports, a lane with a message queued behind
-another, a full skid buffer, and messages of one port completing while the
-other port is stalled.
+Cover properties confirm that the run reaches the following:
+
+* two QPs queued on one port, and one QP with messages on both ports,
+* a full wait entry behind a message of its QP,
+* a lane list that holds a handle, and a lane that counts for its port
+  with only a list,
+* a port head handed to a lane while a lane list of the same port holds
+  another QP, so the port goes on past the blocked QP,
+* a full WQE store with a work request waiting in the intake,
+* a port head that waits while the lane with its QP's last descriptor cuts
+  another QP, and a lane that starts another QP behind a descriptor,
+* descriptors in two lanes of one port, and a full skid buffer,
+* messages of one port completing while the other port is stalled.
 
 What the ordering model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-* At most three messages are in flight, because four took more than five
-  minutes. All four slots can therefore never be held at once.
-* The ring moves a QP at most once per run, for the same reason. Both QPs
-  start on one port, so a single move also reaches every state of a split
-  start.
-* With two lanes, each port holds at most one lane, so the arbiter never
-  chooses between two lanes of one port. Round-robin fairness is not
-  modelled, because the arbiter may take any ready lane.
+The model has 2 QPs, 3 lanes, 2 ports, 2 WQE slots, 2 read-request slots,
+one wait entry per lane, and 1 or 2 segments per message. At most three
+messages are in flight, counting a message that waits in the intake. The
+run explores 640,140 states in 93 s on two threads.
+
+* Each lane has one wait entry instead of two, so three messages of one QP
+  reach a lane list. The lane list is used only behind a full wait entry,
+  so the depth changes when a list is used, not how.
+* Three messages are enough to see a port head pass a blocked QP. The model
+  may delay a refill until the listed lane's first message has completed
+  and its number is taken by a message of another QP.
+* Three lanes are used so that a port can hold two lanes, which a head
+  needs to pass a blocked QP. With four messages the run had explored
+  3.5 million states after five minutes, with 0.8 million still queued.
+* Slots are not numbered. A message holds its slot or not, and the link
+  table is indexed by message, because a slot number names one message
+  from the intake's write until the slot is freed.
+* Any lane with a list and a free wait entry can be refilled in any step.
+  The choice one cycle ahead, its turn order and the rule that leaves out
+  the lane just refilled are not modelled.
+* A list takes one push or one pop per step. The table's three read ports,
+  the lane-list write one cycle late and its forwarding to a refill, and a
+  push and pop in the same cycle are not modelled.
+* The ports' turns are not modelled, because the heads go in any order.
+  The offered handle is always pushed onto its port list and decided as the
+  head, which gives the same lane as the direct hand-out.
+* A head takes any idle lane, not the lowest-numbered one.
+* The last cut of a message and the start of the next handle are one step,
+  so a lane that builds its last segment is idle only after that step (see
+  the decisions below).
+* The ring moves a QP at most once per run. Both QPs start on one port, so
+  a single move also reaches every state of a split start.
+* The arbiter may take any lane with a descriptor, so round-robin fairness
+  is not modelled.
 * Segment sizes, the window, the scatter-list banks and the crossbar are
   left out. A segment is one step of its lane.
 * Malformed work requests, error completions and disabled QPs are left
@@ -234,8 +294,17 @@ The RTL and the specification must follow these rules.
        frees the slot there. A WQE slot is freed at the last cut.
      - The dispatcher carries the slot number, and slots free out of
        order when one port stalls.
-   * - A lane queue that is full holds the dispatcher's head for that port.
-     - The model uses a depth of two. Any depth of at least one is safe.
+   * - A port head whose QP has a lane list moves to the tail of that list,
+       and a head whose QP's lane has full wait entries starts that list.
+       A head then holds up its port only while no lane qualifies for it, or
+       briefly while the lane with its QP's last descriptor cuts another QP.
+     - A head that takes an idle lane while its QP is in a lane list puts
+       the QP in two lanes, and its message leaves ahead of the listed ones.
+   * - A lane that builds its last segment takes a handle handed to it in
+       that cycle. It never puts another QP's handle into its wait entries.
+     - Otherwise the lane owns two QPs, their handles share one lane list,
+       and a later message of one QP takes an idle lane ahead of its listed
+       message.
    * - The bypass compares the QP and takes only accesses that write back,
        the newest first.
      - As in the registered write enable of the read-after-write adapter
@@ -299,11 +368,13 @@ failed as expected.
 
    * - Broken rule
      - Result
-   * - Ordering: a lane counts as idle once its last segment is cut, with
-       its descriptor register still full
-     - ``invariant "a lane holds one QP and one port" failed`` after 2,115
-       states. A message of another QP is queued into a lane whose
-       descriptor register still holds the previous QP's last descriptor.
+   * - Ordering: a port head may take an idle lane while its QP's handles
+       stand in another lane's list
+     - ``invariant "a QP holds at most one lane per port" failed`` after
+       94,038 states. Three QP 1 messages go to lane 1 (one cut, one waiting,
+       one in its list), the first completes, and a new QP 1 read response
+       takes idle lane 0. Without that invariant the run fails on "message
+       left ahead of an older message of its QP" after 171,631 states.
    * - Context: the distance-2 bypass removed
      - ``S2 word differs from the sequential model`` after 7,040 states.
        After the clear, a ring write enables QP 0, and a read response for

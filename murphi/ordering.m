@@ -2,52 +2,50 @@
 
 const
   QP_COUNT: 2;
-  LANE_COUNT: 2;
+  LANE_COUNT: 3;
   WQE_SLOTS: 2;
   RRQ_SLOTS: 2;
   MESSAGE_COUNT: 3;
-  LANE_DEPTH: 2;
+  WAIT_DEPTH: 1;
   STAGE_DEPTH: 2;
   MAX_SEGMENTS: 2;
 
 type
   qp_t: scalarset(QP_COUNT);
   lane_t: scalarset(LANE_COUNT);
-  wqe_t: scalarset(WQE_SLOTS);
-  rrq_t: scalarset(RRQ_SLOTS);
   message_t: scalarset(MESSAGE_COUNT);
   port_t: scalarset(2);
   kind_t: enum { work_request, read_response };
+  route_t: enum { stay, to_lane, to_list };
   segment_t: 0..MAX_SEGMENTS - 1;
   progress_t: 0..MAX_SEGMENTS;
+  place_count_t: 0..MESSAGE_COUNT * (LANE_COUNT + 3);
 
-  -- Message as carried by the intake and dispatcher
+  -- Message as carried by the intake and dispatcher. A slot is named by the
+  -- message that holds it, since a slot number stands for one message from
+  -- the intake's write until the slot is freed.
   message: record
     live: boolean;
+    stored: boolean;
+    holds_slot: boolean;
     qp: qp_t;
     port: port_t;
     kind: kind_t;
     segments: 1..MAX_SEGMENTS;
-    wqe: wqe_t;
-    rrq: rrq_t;
     cut: progress_t;
     sent: progress_t;
-  end;
-
-  -- The slot contents stand for the message's own header, SGEs or STag.
-  wqe_slot: record
-    owner: message_t;
-    contents: message_t;
-  end;
-
-  rrq_slot: record
-    owner: message_t;
-    contents: message_t;
   end;
 
   message_queue: record
     count: 0..MESSAGE_COUNT;
     entries: array [0..MESSAGE_COUNT - 1] of message_t;
+  end;
+
+  -- Linked list over the handle table
+  handle_list: record
+    valid: boolean;
+    head: message_t;
+    tail: message_t;
   end;
 
   descriptor: record
@@ -58,8 +56,13 @@ type
   end;
 
   lane: record
-    count: 0..LANE_DEPTH;
-    queue: array [0..LANE_DEPTH - 1] of message_t;
+    cutting: boolean;
+    current: message_t;
+    wait_count: 0..WAIT_DEPTH;
+    wait: array [0..WAIT_DEPTH - 1] of message_t;
+    list: handle_list;
+    list_qp: qp_t;
+    list_port: port_t;
     response: message_t;
     output_valid: boolean;
     output: descriptor;
@@ -73,9 +76,8 @@ type
 var
   qp_port: array [qp_t] of port_t;
   messages: array [message_t] of message;
-  wqe: array [wqe_t] of wqe_slot;
-  rrq: array [rrq_t] of rrq_slot;
-  order: array [port_t] of message_queue;
+  link: array [message_t] of message_t;
+  port_lists: array [port_t] of handle_list;
   lanes: array [lane_t] of lane;
   stages: array [port_t] of port_stage;
   completions: message_queue;
@@ -109,40 +111,165 @@ begin
   queue.count := queue.count - 1;
 end;
 
--- Lane queries
+-- List helpers
 
-function lane_busy(l: lane_t): boolean;
+procedure list_push(var list: handle_list; m: message_t);
 begin
-  return lanes[l].count > 0 | lanes[l].output_valid;
-end;
-
-function lane_port(l: lane_t): port_t;
-begin
-  if lanes[l].count > 0 then
-    return messages[lanes[l].queue[0]].port;
+  assert isundefined(link[m]) "handle pushed while it still links to another";
+  if list.valid then
+    assert isundefined(link[list.tail]) "list tail links to another handle";
+    link[list.tail] := m;
+  else
+    list.valid := true;
+    list.head := m;
   end;
-  return messages[lanes[l].output.message].port;
+  list.tail := m;
 end;
 
--- A lane belongs to a QP and a port from its first message until the
--- arbiter has taken its last descriptor.
-function lane_holds(l: lane_t; q: qp_t; p: port_t): boolean;
+procedure list_pop(var list: handle_list; var m: message_t);
 begin
-  if lanes[l].output_valid then
-    if messages[lanes[l].output.message].qp = q
-       & messages[lanes[l].output.message].port = p then
-      return true;
+  assert list.valid "pop from an empty list";
+  m := list.head;
+  if list.head = list.tail then
+    undefine list;
+    list.valid := false;
+  else
+    assert !isundefined(link[m]) "list ends before its tail";
+    list.head := link[m];
+    undefine link[m];
+  end;
+end;
+
+-- A walk from the head must reach the tail, and the tail links nowhere.
+function list_linked(list: handle_list): boolean;
+var h: message_t;
+    found: boolean;
+begin
+  if !list.valid then
+    return isundefined(list.head) & isundefined(list.tail);
+  end;
+  if isundefined(list.head) | isundefined(list.tail) then
+    return false;
+  end;
+  h := list.head;
+  found := false;
+  for i := 0 to MESSAGE_COUNT - 1 do
+    if !found then
+      if h = list.tail then
+        found := true;
+      elsif isundefined(link[h]) then
+        return false;
+      else
+        h := link[h];
+      end;
     end;
   end;
-  for i := 0 to LANE_DEPTH - 1 do
-    if i < lanes[l].count then
-      if messages[lanes[l].queue[i]].qp = q
-         & messages[lanes[l].queue[i]].port = p then
+  return found & isundefined(link[list.tail]);
+end;
+
+-- Every handle of a lane list is of the list's QP and port.
+function list_pure(l: lane_t): boolean;
+var h: message_t;
+    done: boolean;
+begin
+  if !lanes[l].list.valid then
+    return true;
+  end;
+  h := lanes[l].list.head;
+  done := false;
+  for i := 0 to MESSAGE_COUNT - 1 do
+    if !done then
+      if messages[h].qp != lanes[l].list_qp | messages[h].port != lanes[l].list_port then
+        return false;
+      end;
+      if h = lanes[l].list.tail | isundefined(link[h]) then
+        done := true;
+      else
+        h := link[h];
+      end;
+    end;
+  end;
+  return true;
+end;
+
+-- Lane queries
+
+function lane_cuts(l: lane_t; q: qp_t; p: port_t): boolean;
+begin
+  return lanes[l].cutting
+         & messages[lanes[l].current].qp = q
+         & messages[lanes[l].current].port = p;
+end;
+
+function lane_waits(l: lane_t; q: qp_t; p: port_t): boolean;
+begin
+  for i := 0 to WAIT_DEPTH - 1 do
+    if i < lanes[l].wait_count then
+      if messages[lanes[l].wait[i]].qp = q & messages[lanes[l].wait[i]].port = p then
         return true;
       end;
     end;
   end;
   return false;
+end;
+
+function lane_lists(l: lane_t; q: qp_t; p: port_t): boolean;
+begin
+  return lanes[l].list.valid & lanes[l].list_qp = q & lanes[l].list_port = p;
+end;
+
+-- A lane owns a QP on a port while it cuts, waits for or lists its messages.
+function lane_owns(l: lane_t; q: qp_t; p: port_t): boolean;
+begin
+  return lane_cuts(l, q, p) | lane_waits(l, q, p) | lane_lists(l, q, p);
+end;
+
+function lane_has_descriptor(l: lane_t; q: qp_t; p: port_t): boolean;
+begin
+  return lanes[l].output_valid
+         & messages[lanes[l].output.message].qp = q
+         & messages[lanes[l].output.message].port = p;
+end;
+
+function same_stream(a: message_t; b: message_t): boolean;
+begin
+  return messages[a].qp = messages[b].qp & messages[a].port = messages[b].port;
+end;
+
+function lane_owning(l: lane_t): boolean;
+begin
+  return lanes[l].cutting | lanes[l].wait_count > 0 | lanes[l].list.valid;
+end;
+
+-- Oldest handle of the owned QP
+function owner(l: lane_t): message_t;
+begin
+  if lanes[l].cutting then
+    return lanes[l].current;
+  end;
+  if lanes[l].wait_count > 0 then
+    return lanes[l].wait[0];
+  end;
+  return lanes[l].list.head;
+end;
+
+function lane_busy(l: lane_t): boolean;
+begin
+  return lane_owning(l) | lanes[l].output_valid;
+end;
+
+function lane_port(l: lane_t): port_t;
+begin
+  if lanes[l].cutting then
+    return messages[lanes[l].current].port;
+  end;
+  if lanes[l].wait_count > 0 then
+    return messages[lanes[l].wait[0]].port;
+  end;
+  if lanes[l].list.valid then
+    return lanes[l].list_port;
+  end;
+  return messages[lanes[l].output.message].port;
 end;
 
 function lanes_of_port(p: port_t): 0..LANE_COUNT;
@@ -159,20 +286,127 @@ begin
   return n;
 end;
 
-function lane_of_qp_exists(q: qp_t; p: port_t): boolean;
+-- An idle lane cuts nothing and holds at most a descriptor of the same port.
+-- The lane that builds its last segment is covered by the state after its
+-- last cut, because the model cuts and starts the next message in one step.
+function lane_idle(l: lane_t; p: port_t): boolean;
 begin
-  return exists l: lane_t do lane_busy(l) & lane_holds(l, q, p) end;
+  if lanes[l].cutting | lanes[l].wait_count > 0 | lanes[l].list.valid then
+    return false;
+  end;
+  if lanes[l].output_valid then
+    return messages[lanes[l].output.message].port = p;
+  end;
+  return lanes_of_port(p) < LANE_COUNT - 1;
 end;
 
--- Take the lane that holds the QP, else an idle lane within the port's share
-function lane_accepts(p: port_t; l: lane_t): boolean;
-var m: message_t;
+-- Where the head of port p goes, if lane l is the target
+function route(p: port_t; l: lane_t): route_t;
+var q: qp_t;
 begin
-  m := order[p].entries[0];
-  if lane_of_qp_exists(messages[m].qp, p) then
-    return lane_busy(l) & lane_holds(l, messages[m].qp, p) & lanes[l].count < LANE_DEPTH;
+  q := messages[port_lists[p].head].qp;
+
+  -- Case 1, the QP's lane list
+  if exists k: lane_t do lane_lists(k, q, p) end then
+    if lane_lists(l, q, p) then
+      return to_list;
+    end;
+    return stay;
   end;
-  return !lane_busy(l) & lanes_of_port(p) < LANE_COUNT - 1;
+
+  -- Case 2, the lane that owns the QP
+  if exists k: lane_t do lane_owns(k, q, p) end then
+    if !lane_owns(l, q, p) then
+      return stay;
+    end;
+    if lanes[l].wait_count < WAIT_DEPTH then
+      return to_lane;
+    end;
+    return to_list;
+  end;
+
+  -- Case 3, the lane with the QP's last descriptor
+  if exists k: lane_t do lane_has_descriptor(k, q, p) end then
+    if lane_has_descriptor(l, q, p) & !lanes[l].cutting
+       & lanes[l].wait_count = 0 & !lanes[l].list.valid then
+      return to_lane;
+    end;
+    return stay;
+  end;
+
+  -- Case 4, an idle lane of the port
+  if lane_idle(l, p) then
+    return to_lane;
+  end;
+  return stay;
+end;
+
+-- A lane that cuts nothing starts a handle at once, else the handle waits.
+procedure hand_to_lane(l: lane_t; m: message_t);
+begin
+  if lanes[l].cutting then
+    assert lanes[l].wait_count < WAIT_DEPTH "wait entries overflow";
+    lanes[l].wait[lanes[l].wait_count] := m;
+    lanes[l].wait_count := lanes[l].wait_count + 1;
+  else
+    assert lanes[l].wait_count = 0 "lane cuts nothing while a handle waits";
+    lanes[l].cutting := true;
+    lanes[l].current := m;
+  end;
+end;
+
+-- Handle places
+
+procedure count_list(list: handle_list; var count: array [message_t] of place_count_t);
+var h: message_t;
+    done: boolean;
+begin
+  if list.valid then
+    h := list.head;
+    done := false;
+    for i := 0 to MESSAGE_COUNT - 1 do
+      if !done then
+        count[h] := count[h] + 1;
+        if h = list.tail | isundefined(link[h]) then
+          done := true;
+        else
+          h := link[h];
+        end;
+      end;
+    end;
+  end;
+end;
+
+-- A stored message is in one list, wait entry or lane until its last cut.
+function places_agree(): boolean;
+var count: array [message_t] of place_count_t;
+begin
+  for m: message_t do
+    count[m] := 0;
+  end;
+  for p: port_t do
+    count_list(port_lists[p], count);
+  end;
+  for l: lane_t do
+    count_list(lanes[l].list, count);
+    for i := 0 to WAIT_DEPTH - 1 do
+      if i < lanes[l].wait_count then
+        count[lanes[l].wait[i]] := count[lanes[l].wait[i]] + 1;
+      end;
+    end;
+    if lanes[l].cutting then
+      count[lanes[l].current] := count[lanes[l].current] + 1;
+    end;
+  end;
+  return forall m: message_t do
+    count[m] = (messages[m].live & messages[m].stored
+                & messages[m].cut < messages[m].segments ? 1 : 0)
+  end;
+end;
+
+function intake_waits(): boolean;
+begin
+  return exists m: message_t do messages[m].live & !messages[m].stored end;
 end;
 
 -- Reference order queries
@@ -223,20 +457,48 @@ begin
   return true;
 end;
 
--- Slot release
+-- Slot queries
 
-procedure free_wqe(w: wqe_t; m: message_t);
+function slots_of(k: kind_t): 0..WQE_SLOTS + RRQ_SLOTS;
 begin
-  assert !isundefined(wqe[w].owner) "WQE slot freed twice";
-  assert wqe[w].owner = m "WQE slot freed by a message that does not hold it";
-  undefine wqe[w];
+  if k = work_request then
+    return WQE_SLOTS;
+  end;
+  return RRQ_SLOTS;
 end;
 
-procedure free_rrq(r: rrq_t; m: message_t);
+function slots_held(k: kind_t): 0..MESSAGE_COUNT;
+var n: 0..MESSAGE_COUNT;
 begin
-  assert !isundefined(rrq[r].owner) "read-request slot freed twice";
-  assert rrq[r].owner = m "read-request slot freed by a message that does not hold it";
-  undefine rrq[r];
+  n := 0;
+  for m: message_t do
+    if messages[m].holds_slot & messages[m].kind = k then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function store_full(k: kind_t): boolean;
+begin
+  return slots_held(k) >= slots_of(k);
+end;
+
+-- The stalled port's messages hold every slot of the kind and keep them.
+function store_stuck(k: kind_t): boolean;
+begin
+  return store_full(k)
+         & forall m: message_t do
+             !(messages[m].holds_slot & messages[m].kind = k) | stalled[messages[m].port]
+           end;
+end;
+
+-- Slot release
+
+procedure free_slot(m: message_t);
+begin
+  assert messages[m].holds_slot "slot freed twice or by a message that does not hold it";
+  messages[m].holds_slot := false;
 end;
 
 ruleset first_port: port_t do startstate
@@ -249,19 +511,22 @@ begin
   for m: message_t do
     undefine messages[m];
     messages[m].live := false;
+    messages[m].stored := false;
+    messages[m].holds_slot := false;
   end;
-  undefine wqe;
-  undefine rrq;
+  undefine link;
   for p: port_t do
-    order[p].count := 0;
-    undefine order[p].entries;
+    undefine port_lists[p];
+    port_lists[p].valid := false;
     stages[p].count := 0;
     undefine stages[p].entries;
     stalled[p] := false;
   end;
   for l: lane_t do
     undefine lanes[l];
-    lanes[l].count := 0;
+    lanes[l].cutting := false;
+    lanes[l].wait_count := 0;
+    lanes[l].list.valid := false;
     lanes[l].output_valid := false;
   end;
   completions.count := 0;
@@ -271,43 +536,52 @@ end; end;
 
 -- Intake acceptance
 
-ruleset q: qp_t; segments: 1..MAX_SEGMENTS; w: wqe_t; m: message_t do
-  rule "accept work request"
-    isundefined(wqe[w].owner) & !messages[m].live
+procedure accept(m: message_t; q: qp_t; k: kind_t; segments: 1..MAX_SEGMENTS);
+begin
+  messages[m].live := true;
+  messages[m].stored := false;
+  messages[m].qp := q;
+  messages[m].port := qp_port[q];
+  messages[m].kind := k;
+  messages[m].segments := segments;
+  messages[m].cut := 0;
+  messages[m].sent := 0;
+  push(accepted[q], m);
+end;
+
+procedure store(m: message_t);
+begin
+  assert !store_full(messages[m].kind) "store overflow";
+  messages[m].stored := true;
+  messages[m].holds_slot := true;
+  list_push(port_lists[messages[m].port], m);
+end;
+
+ruleset q: qp_t; k: kind_t; segments: 1..MAX_SEGMENTS; m: message_t do
+  rule "accept message"
+    !messages[m].live & !intake_waits() & !store_full(k)
   ==>
   begin
-    messages[m].live := true;
-    messages[m].qp := q;
-    messages[m].port := qp_port[q];
-    messages[m].kind := work_request;
-    messages[m].segments := segments;
-    messages[m].wqe := w;
-    messages[m].cut := 0;
-    messages[m].sent := 0;
-    wqe[w].owner := m;
-    wqe[w].contents := m;
-    push(order[qp_port[q]], m);
-    push(accepted[q], m);
+    accept(m, q, k, segments);
+    store(m);
+  end;
+
+  rule "accept message, store full"
+    !messages[m].live & !intake_waits() & store_full(k)
+  ==>
+  begin
+    accept(m, q, k, segments);
   end;
 end;
 
-ruleset q: qp_t; segments: 1..MAX_SEGMENTS; r: rrq_t; m: message_t do
-  rule "accept read response"
-    isundefined(rrq[r].owner) & !messages[m].live
+-- Waiting message takes a freed slot
+
+ruleset m: message_t do
+  rule "waiting message takes a slot"
+    messages[m].live & !messages[m].stored & !store_full(messages[m].kind)
   ==>
   begin
-    messages[m].live := true;
-    messages[m].qp := q;
-    messages[m].port := qp_port[q];
-    messages[m].kind := read_response;
-    messages[m].segments := segments;
-    messages[m].rrq := r;
-    messages[m].cut := 0;
-    messages[m].sent := 0;
-    rrq[r].owner := m;
-    rrq[r].contents := m;
-    push(order[qp_port[q]], m);
-    push(accepted[q], m);
+    store(m);
   end;
 end;
 
@@ -325,21 +599,50 @@ ruleset q: qp_t; p: port_t do
   end;
 end;
 
--- Dispatch of the oldest message of a port
+-- Dispatch of a port head, to a lane or to a lane list
 
 ruleset p: port_t; l: lane_t do
-  rule "dispatch message"
-    order[p].count > 0 & lane_accepts(p, l)
+  rule "dispatch port head"
+    port_lists[p].valid & route(p, l) != stay
+  ==>
+  var m: message_t;
+      where: route_t;
+  begin
+    where := route(p, l);
+    list_pop(port_lists[p], m);
+    assert messages[m].live & messages[m].stored "dispatcher holds a retired message";
+    assert messages[m].port = p "message listed for the wrong port";
+
+    if where = to_list then
+      if !lanes[l].list.valid then
+        lanes[l].list_qp := messages[m].qp;
+        lanes[l].list_port := p;
+      end;
+      list_push(lanes[l].list, m);
+    else
+      cover "a port head moves past a blocked QP"
+        exists k: lane_t do
+          lanes[k].list.valid & lanes[k].list_port = p & lanes[k].list_qp != messages[m].qp
+        end;
+      hand_to_lane(l, m);
+    end;
+  end;
+end;
+
+-- Refill a lane's wait entries from its list
+
+ruleset l: lane_t do
+  rule "refill from lane list"
+    lanes[l].list.valid & lanes[l].wait_count < WAIT_DEPTH
   ==>
   var m: message_t;
   begin
-    m := order[p].entries[0];
-    assert messages[m].live "dispatcher holds a retired message";
-    assert messages[m].port = p "message queued for the wrong port";
-    remove(order[p], 0);
-    assert lanes[l].count < LANE_DEPTH "lane queue overflow";
-    lanes[l].queue[lanes[l].count] := m;
-    lanes[l].count := lanes[l].count + 1;
+    list_pop(lanes[l].list, m);
+    if !lanes[l].list.valid then
+      undefine lanes[l].list_qp;
+      undefine lanes[l].list_port;
+    end;
+    hand_to_lane(l, m);
   end;
 end;
 
@@ -347,27 +650,25 @@ end;
 
 ruleset l: lane_t do
   rule "lane cuts segment"
-    lanes[l].count > 0 & !lanes[l].output_valid
+    lanes[l].cutting & !lanes[l].output_valid
   ==>
   var m: message_t;
       segment: segment_t;
       contents: message_t;
   begin
-    m := lanes[l].queue[0];
+    m := lanes[l].current;
     assert messages[m].live "lane holds a retired message";
     segment := messages[m].cut;
 
     -- Read the message's own data
     if messages[m].kind = work_request then
-      assert !isundefined(wqe[messages[m].wqe].owner) "SGEs read from a free WQE slot";
-      assert wqe[messages[m].wqe].owner = m "SGEs read from another message's WQE slot";
-      contents := wqe[messages[m].wqe].contents;
+      assert messages[m].holds_slot "SGEs read from a free WQE slot";
+      contents := m;
     else
       if segment = 0 then
-        assert !isundefined(rrq[messages[m].rrq].owner) "response read from a free slot";
-        assert rrq[messages[m].rrq].owner = m "response read from another message's slot";
-        lanes[l].response := rrq[messages[m].rrq].contents;
-        free_rrq(messages[m].rrq, m);
+        assert messages[m].holds_slot "response read from a free slot";
+        lanes[l].response := m;
+        free_slot(m);
       end;
       contents := lanes[l].response;
     end;
@@ -379,21 +680,26 @@ ruleset l: lane_t do
     lanes[l].output.contents := contents;
     messages[m].cut := segment + 1;
 
-    -- Retire the message from the lane after its last cut
+    -- Retire the message and start the oldest waiting handle
     if segment + 1 = messages[m].segments then
       if messages[m].kind = work_request then
-        free_wqe(messages[m].wqe, m);
+        free_slot(m);
       end;
-      for i := 0 to LANE_DEPTH - 2 do
-        if i + 1 < lanes[l].count then
-          lanes[l].queue[i] := lanes[l].queue[i + 1];
-        else
-          undefine lanes[l].queue[i];
-        end;
-      end;
-      undefine lanes[l].queue[LANE_DEPTH - 1];
-      lanes[l].count := lanes[l].count - 1;
       undefine lanes[l].response;
+      if lanes[l].wait_count > 0 then
+        lanes[l].current := lanes[l].wait[0];
+        for i := 0 to WAIT_DEPTH - 1 do
+          if i + 1 < lanes[l].wait_count then
+            lanes[l].wait[i] := lanes[l].wait[i + 1];
+          else
+            undefine lanes[l].wait[i];
+          end;
+        end;
+        lanes[l].wait_count := lanes[l].wait_count - 1;
+      else
+        lanes[l].cutting := false;
+        undefine lanes[l].current;
+      end;
     end;
   end;
 end;
@@ -464,6 +770,8 @@ begin
   remove(accepted[messages[m].qp], position_of(messages[m].qp, m));
   undefine messages[m];
   messages[m].live := false;
+  messages[m].stored := false;
+  messages[m].holds_slot := false;
 end;
 
 -- One port's ready stays low for ever
@@ -477,51 +785,87 @@ ruleset p: port_t do
   end;
 end;
 
+-- Handle places
+
+invariant "every list is linked from its head to its tail"
+  (forall p: port_t do list_linked(port_lists[p]) end)
+  & (forall l: lane_t do list_linked(lanes[l].list) end);
+
+invariant "every handle is in exactly one place"
+  places_agree();
+
+invariant "a lane list only holds the lane's QP and port"
+  forall l: lane_t do list_pure(l) end;
+
+invariant "a handle waits in a lane only while the lane cuts"
+  forall l: lane_t do lanes[l].cutting | lanes[l].wait_count = 0 end;
+
 -- Ownership
 
 invariant "a QP holds at most one lane per port"
-  forall q: qp_t do forall p: port_t do forall a: lane_t do forall b: lane_t do
-    a = b | !(lane_busy(a) & lane_busy(b) & lane_holds(a, q, p) & lane_holds(b, q, p))
-  end end end end;
+  forall a: lane_t do forall b: lane_t do
+    a = b
+    | (!(lane_owning(a) & lane_owning(b) & same_stream(owner(a), owner(b)))
+       & !(lane_owning(a) & lanes[b].output_valid
+           & same_stream(owner(a), lanes[b].output.message))
+       & !(lanes[a].output_valid & lanes[b].output_valid
+           & same_stream(lanes[a].output.message, lanes[b].output.message)))
+  end end;
 
 invariant "a lane holds one QP and one port"
-  forall l: lane_t do forall i: 0..LANE_DEPTH - 1 do
-    !(lane_busy(l) & i < lanes[l].count)
-    | lane_holds(l, messages[lanes[l].queue[i]].qp, lane_port(l))
-      & (lanes[l].output_valid -> messages[lanes[l].output.message].qp
-                                  = messages[lanes[l].queue[i]].qp)
-  end end;
+  forall l: lane_t do
+    !lanes[l].cutting
+    | ((forall i: 0..WAIT_DEPTH - 1 do
+          i >= lanes[l].wait_count
+          | (messages[lanes[l].wait[i]].qp = messages[lanes[l].current].qp
+             & messages[lanes[l].wait[i]].port = messages[lanes[l].current].port)
+        end)
+       & (!lanes[l].list.valid
+          | (lanes[l].list_qp = messages[lanes[l].current].qp
+             & lanes[l].list_port = messages[lanes[l].current].port))
+       & (!lanes[l].output_valid
+          | messages[lanes[l].output.message].port = messages[lanes[l].current].port))
+  end;
+
+invariant "a lane list keeps to the port of the lane's descriptor"
+  forall l: lane_t do
+    !(lanes[l].list.valid & lanes[l].output_valid)
+    | messages[lanes[l].output.message].port = lanes[l].list_port
+  end;
 
 invariant "a port holds at most LANES - 1 lanes"
   forall p: port_t do lanes_of_port(p) <= LANE_COUNT - 1 end;
 
 invariant "a WQE slot is held until the last cut"
   forall m: message_t do
-    !(messages[m].live & messages[m].kind = work_request
+    !(messages[m].live & messages[m].stored & messages[m].kind = work_request
       & messages[m].cut < messages[m].segments)
-    | (!isundefined(wqe[messages[m].wqe].owner) & wqe[messages[m].wqe].owner = m)
+    | messages[m].holds_slot
   end;
 
 invariant "a read-request slot is held until the lane reads it"
   forall m: message_t do
-    !(messages[m].live & messages[m].kind = read_response & messages[m].cut = 0)
-    | (!isundefined(rrq[messages[m].rrq].owner) & rrq[messages[m].rrq].owner = m)
+    !(messages[m].live & messages[m].stored & messages[m].kind = read_response
+      & messages[m].cut = 0)
+    | messages[m].holds_slot
   end;
 
 invariant "every held slot belongs to a live message"
-  (forall w: wqe_t do
-     isundefined(wqe[w].owner) | messages[wqe[w].owner].live
-   end)
-  & (forall r: rrq_t do
-       isundefined(rrq[r].owner) | messages[rrq[r].owner].live
-     end);
+  forall m: message_t do !messages[m].holds_slot | messages[m].live end;
+
+invariant "a store never holds more messages than its slots"
+  slots_held(work_request) <= WQE_SLOTS & slots_held(read_response) <= RRQ_SLOTS;
 
 -- Progress
 
+-- A message that waits for a slot is excused only while every slot of its
+-- kind is held by the stalled port's messages.
 liveness "accepted messages complete unless their port stalls"
   forall m: message_t do
     !messages[m].live
     | (stalled[messages[m].port] & messages[m].sent < messages[m].segments)
+    | (!messages[m].stored
+       & store_stuck(messages[m].kind))
   end;
 
 -- Reachability of the collisions
@@ -539,8 +883,41 @@ cover "a QP on both ports at once"
     & messages[a].sent < messages[a].segments & messages[b].cut > 0
   end end;
 
-cover "message queued behind its QP in a lane"
-  exists l: lane_t do lanes[l].count = LANE_DEPTH end;
+cover "wait entries full behind a message of their QP"
+  exists l: lane_t do lanes[l].cutting & lanes[l].wait_count = WAIT_DEPTH end;
+
+cover "a lane list holds a handle"
+  exists l: lane_t do lanes[l].list.valid end;
+
+cover "WQE store full with a work request waiting"
+  store_full(work_request)
+  & (exists m: message_t do
+       messages[m].live & !messages[m].stored & messages[m].kind = work_request
+     end);
+
+cover "a lane counts for its port with only a list"
+  exists l: lane_t do
+    lanes[l].list.valid & !lanes[l].cutting & !lanes[l].output_valid
+  end;
+
+cover "a port head waits for its QP's last descriptor"
+  exists p: port_t do exists l: lane_t do
+    port_lists[p].valid & lanes[l].cutting
+    & lane_has_descriptor(l, messages[port_lists[p].head].qp, p)
+    & messages[lanes[l].current].qp != messages[port_lists[p].head].qp
+  end end;
+
+cover "a lane starts another QP behind a descriptor"
+  exists l: lane_t do
+    lanes[l].cutting & lanes[l].output_valid
+    & messages[lanes[l].output.message].qp != messages[lanes[l].current].qp
+  end;
+
+cover "two lanes of one port hold descriptors"
+  exists a: lane_t do exists b: lane_t do
+    a != b & lanes[a].output_valid & lanes[b].output_valid
+    & messages[lanes[a].output.message].port = messages[lanes[b].output.message].port
+  end end;
 
 cover "skid buffer full"
   exists p: port_t do stages[p].count = STAGE_DEPTH end;
