@@ -14,6 +14,12 @@ HEADER_TAGGED = 14
 HEADER_UNTAGGED = 18
 MAX_SGES = 8
 WINDOW = 4
+WQE_SLOTS = 256
+READ_SLOTS = 128
+
+# Accepted messages that wait in the intake without a slot once both readies
+# stay low, by kind and beats a message (three stands for three or more)
+WITHOUT_SLOT = {("read", 1): 4, ("work", 1): 3, ("work", 2): 2, ("work", 3): 1}
 
 OPCODE_SEND = 0
 OPCODE_SEND_SE = 1
@@ -398,6 +404,21 @@ def run_case(path, lanes=8):
     for command in read_case(path):
         apply(model, *command)
     return model
+
+
+def held_at_stop(kind, beats, lanes=8):
+    """Accepted messages not fully cut when one port's messages fill their store.
+
+    Only messages of the stalled port are offered, each of several segments,
+    so none is fully cut. A work request holds its slot in its lane, and a
+    read response gives its slot up when its lane reads it, so the port's
+    LANES - 1 lanes hold read responses beyond the store.
+    """
+    if kind == "work":
+        return WQE_SLOTS + WITHOUT_SLOT[(kind, min(beats, 3))]
+    if kind == "read" and beats == 1:
+        return READ_SLOTS + (lanes - 1) + WITHOUT_SLOT[("read", 1)]
+    raise ValueError(f"no stop figure for {kind} messages of {beats} beats")
 
 
 # Printed lines in the testbench format

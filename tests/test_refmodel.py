@@ -47,6 +47,18 @@ class PadAndHeader(unittest.TestCase):
                 self.assertEqual((2 + ulpdu + pad) % 4, 0)
 
 
+class Capacity(unittest.TestCase):
+    def test_stop_figures_of_the_interface(self):
+        self.assertEqual(ref.held_at_stop("work", 2), 258)
+        self.assertEqual(ref.held_at_stop("work", 5), 257)
+        self.assertEqual(ref.held_at_stop("read", 1), 139)
+        self.assertEqual(ref.held_at_stop("read", 1, lanes=4), 135)
+
+    def test_no_figure_for_other_shapes(self):
+        with self.assertRaises(ValueError):
+            ref.held_at_stop("read", 2)
+
+
 class Segmentation(unittest.TestCase):
     def test_send_4k_at_mulpdu_1448(self):
         model = enabled_model()
