@@ -367,19 +367,32 @@ module wseg_tb;
   int        latency_count = 0;
   bit        latency_on = 0;
   int        same_edge_pairs = 0;
-  int        watched_serial = -1;
-  longint    watched_first = -1;
-  longint    watched_last = -1;
-  longint    watched_first_total = 0;
-  longint    watched_last_total = 0;
-  int        watched_segments = 0;
   longint    wr_ready_low_run = 0;
   longint    wr_ready_low_worst = 0;
+  longint    descriptors_qp [1024];
+
+  // Work requests and read responses accepted and not yet done, as the ports
+  // show them. A slot is given back before its last descriptor leaves, so
+  // these counts never fall below the slots in use.
+  int        wqe_open = 0;
+  int        rr_open = 0;
+  localparam int WQE_SLOTS = 256;
+  localparam int RR_SLOTS = 128;
+  localparam int SHORT_STALL = 64;
+
+  // readies low with cpl_ready high and no store full
+  longint    wr_stall_run = 0;
+  longint    rr_stall_run = 0;
+  longint    wr_stall_worst = 0;
+  longint    rr_stall_worst = 0;
+  longint    stall_phase_worst = 0;
+  int        wqe_open_peak = 0;
 
   // outputs by wr_id, for the directed checks
   int        id_descriptors [bit [31:0]];
   bit [1:0]  id_ports [bit [31:0]];
   bit [511:0] id_first_descriptor [bit [31:0]];
+  longint    id_first_descriptor_cycle [bit [31:0]];
   longint    id_last_descriptor_cycle [bit [31:0]];
   int        id_completions [bit [31:0]];
   bit [63:0] id_completion [bit [31:0]];
@@ -512,12 +525,18 @@ module wseg_tb;
     if (case_mode) $display("DESC %0d %h", port, data);
     descriptors_total++;
     descriptors_port[port]++;
+    descriptors_qp[data[9:0]]++;
+    if (data[15]) begin
+      if (data[13:10] == 4'd2) rr_open--;
+      else wqe_open--;
+    end
     last_output_cycle = cycle;
     id = data[191:160];
     if (!id_descriptors.exists(id)) begin
       id_descriptors[id] = 0;
       id_ports[id] = 0;
       id_first_descriptor[id] = data;
+      id_first_descriptor_cycle[id] = cycle;
     end
     id_descriptors[id]++;
     id_ports[id][port] = 1;
@@ -526,15 +545,6 @@ module wseg_tb;
     if (serial < 0) begin
       report_error($sformatf("desc%0d: unexpected descriptor %s%s", port, describe_descriptor(data), board.complaint));
       return;
-    end
-    if (serial == watched_serial) begin
-      if (watched_first < 0) begin
-        watched_first = cycle;
-        watched_first_total = descriptors_total;
-      end
-      watched_last = cycle;
-      watched_last_total = descriptors_total;
-      watched_segments++;
     end
     if (first && accept_cycle.exists(serial)) begin
       latency = int'(valid_since[port] - 1 - accept_cycle[serial]);
@@ -560,6 +570,10 @@ module wseg_tb;
     id_completions[id]++;
     id_completion[id] = data;
     id_completion_cycle[id] = cycle;
+    if (data[49:46] != 0) begin
+      if (data[45:42] == 4'd4 && data[49:46] == 4'd5) rr_open--;
+      else wqe_open--;
+    end
     if (!board.take_completion(data, cycle)) begin
       report_error($sformatf("cpl: unexpected completion %s%s", describe_completion(data), board.complaint));
       return;
@@ -594,6 +608,7 @@ module wseg_tb;
   always @(posedge core_clk) begin : core_monitor
     bit       rst;
     bit       e0;
+    bit       store_full;
     longint   now;
     message_t messages [$];
     int       statuses [$];
@@ -656,6 +671,27 @@ module wseg_tb;
         end
       end
 
+      // check ready stalls without a full store
+      if (core_judged && rst && !core_hold) begin
+        store_full = wqe_open > WQE_SLOTS || rr_open > RR_SLOTS;
+        wr_stall_run = (wr_ready || !cpl_ready || store_full) ? 0 : wr_stall_run + 1;
+        rr_stall_run = (rr_ready || !cpl_ready || store_full) ? 0 : rr_stall_run + 1;
+        if (wr_stall_run > wr_stall_worst) wr_stall_worst = wr_stall_run;
+        if (rr_stall_run > rr_stall_worst) rr_stall_worst = rr_stall_run;
+        if (wr_stall_run > stall_phase_worst) stall_phase_worst = wr_stall_run;
+        if (rr_stall_run > stall_phase_worst) stall_phase_worst = rr_stall_run;
+        if (wqe_open > wqe_open_peak) wqe_open_peak = wqe_open;
+        if (wr_stall_run == SHORT_STALL + 1)
+          report_error($sformatf("wr_ready low for %0d cycles with cpl_ready high and no store full (%0d work requests, %0d read responses open)",
+                                 wr_stall_run, wqe_open, rr_open));
+        if (rr_stall_run == SHORT_STALL + 1)
+          report_error($sformatf("rr_ready low for %0d cycles with cpl_ready high and no store full (%0d work requests, %0d read responses open)",
+                                 rr_stall_run, wqe_open, rr_open));
+      end else begin
+        wr_stall_run = 0;
+        rr_stall_run = 0;
+      end
+
       // take descriptors and completions, which count at E0 too
       if (core_judged && !(core_hold && !e0)) begin
         if (desc0_valid && desc0_ready) output_descriptor(0, desc0_data);
@@ -690,6 +726,8 @@ module wseg_tb;
         if (messages.size() == 2 && messages[0].qp == messages[1].qp) same_edge_pairs++;
         foreach (messages[i]) begin
           accept_cycle[int'(messages[i].serial)] = cycle;
+          if (messages[i].read_response) rr_open++;
+          else wqe_open++;
           outstanding++;
           outstanding_qp[messages[i].qp]++;
           accepted_total++;
@@ -704,6 +742,8 @@ module wseg_tb;
           accept_cycle.delete();
           outstanding = 0;
           foreach (outstanding_qp[q]) outstanding_qp[q] = 0;
+          wqe_open = 0;
+          rr_open = 0;
         end
         intake_state = 0;
         out_normal = '{0, 0, 0};
@@ -1145,13 +1185,21 @@ module wseg_tb;
   int        traffic_error_percent = 0;
   int        traffic_wr_depth = 6;
   int        traffic_rr_depth = 2;
-  int        traffic_port1_limit = 1000;
+  int        traffic_port_limit [2] = '{1000, 1000};
 
   function automatic int waiting_on_port(int port);
     int total;
     total = 0;
     foreach (traffic_qps[i]) total += board.waiting(traffic_qps[i], port);
     return total;
+  endfunction
+
+  // Hold back a QP whose port has its limit of messages waiting. The runs
+  // that set a limit put QP q on port q % 2.
+  function automatic bit port_at_limit(int qp);
+    int port;
+    port = qp % 2;
+    return traffic_port_limit[port] < 1000 && waiting_on_port(port) >= traffic_port_limit[port];
   endfunction
 
   function automatic void push_malformed(int qp);
@@ -1184,7 +1232,7 @@ module wseg_tb;
     int count;
     longint total;
     qp = traffic_qps[stimulus.range(0, traffic_qps.size() - 1)];
-    if (traffic_port1_limit < 1000 && qp % 2 == 1 && waiting_on_port(1) >= traffic_port1_limit) return;
+    if (port_at_limit(qp)) return;
     if (stimulus.chance(traffic_error_percent)) begin
       push_malformed(qp);
       return;
@@ -1209,7 +1257,7 @@ module wseg_tb;
       if (wr_queue.size() < traffic_wr_depth) generate_one();
       if (traffic_rr_percent > 0 && rr_queue.size() < traffic_rr_depth && stimulus.chance(traffic_rr_percent)) begin
         qp = traffic_qps[stimulus.range(0, traffic_qps.size() - 1)];
-        if (!(traffic_port1_limit < 1000 && qp % 2 == 1 && waiting_on_port(1) >= traffic_port1_limit))
+        if (!port_at_limit(qp))
           push_rr(qp, stimulus.chance(traffic_zero_percent) ? 0 : longint'(stimulus.range(1, int'(traffic_rr_max_bytes < segment_budget(qp)
                                                                                                   ? traffic_rr_max_bytes : segment_budget(qp)))));
       end
@@ -1317,6 +1365,28 @@ module wseg_tb;
     longint room;
     room = longint'(mulpdu - (is_tagged ? 14 : 18));
     return bytes == 0 ? 1 : int'((bytes + room - 1) / room);
+  endfunction
+
+  // Segments of a work request, cut by the model, since a window of four SGEs
+  // can end a segment short of the payload limit.
+  function automatic int segments_of_request(request_t request, int mulpdu);
+    message_t m;
+    bit [511:0] word;
+    int count;
+    m = '0;
+    m.opcode = request.opcode;
+    m.sge_count = request.sge_count;
+    m.mulpdu = 16'(mulpdu);
+    for (int k = 0; k < 8; k++) begin
+      m.address[k] = request.address[k];
+      m.length[k] = {8'h0, request.length[k]};
+    end
+    count = 0;
+    while (!m.cut_done && count < 100000) begin
+      word = cut_segment(m);
+      count++;
+    end
+    return count;
   endfunction
 
   function automatic rr_beat_t last_rr();
@@ -1670,14 +1740,293 @@ module wseg_tb;
     expect_read_fields("read response of QP 2", moved_read);
   endtask
 
+  // paced 4 KiB sends, one for each port every paced_period cycles
+  bit paced_on = 0;
+  int paced_period = 10;
+  int paced_qps [2][$];
+
+  initial begin : paced_stream
+    int turn [2];
+    turn = '{0, 0};
+    forever begin
+      @(posedge core_clk);
+      if (!paced_on || cycle % paced_period != 0) continue;
+      for (int port = 0; port < 2; port++)
+        if (paced_qps[port].size() > 0) begin
+          push_request(make_request(0, paced_qps[port][turn[port] % paced_qps[port].size()], 1, 64'd4096));
+          turn[port]++;
+        end
+    end
+  end
+
+  function automatic int open_on(int qps [$]);
+    int total;
+    total = 0;
+    foreach (qps[i]) total += outstanding_qp[qps[i]];
+    return total;
+  endfunction
+
+  // Wait until nothing has been accepted for quiet cycles.
+  task automatic wait_intake_stopped(int quiet, int limit);
+    longint count_before;
+    int still;
+    int waited;
+    count_before = accepted_total;
+    still = 0;
+    waited = 0;
+    while (still < quiet && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+      if (accepted_total != count_before) begin
+        count_before = accepted_total;
+        still = 0;
+      end else begin
+        still++;
+      end
+    end
+    if (still < quiet) report_error($sformatf("the intake still took messages after %0d cycles", limit));
+  endtask
+
+  // Check every message of a list: its segments on its port, then its completion.
+  task automatic expect_all_delivered(string name, bit [31:0] ids [$], int ports [$], int segments [$]);
+    int errors_before;
+    errors_before = error_count;
+    foreach (ids[i]) expect_delivered($sformatf("%s, message %0d", name, i), ids[i], ports[i], segments[i], 1);
+    if (error_count == errors_before)
+      phase($sformatf("%s: all %0d messages delivered whole on their ports, each before its completion", name, ids.size()));
+  endtask
+
+  // The sends of QP 10 wait behind its write in the write's lane. The third
+  // finds both wait entries taken and moves into the lane's list, which leaves
+  // the head of port 0 free for the other QPs.
+  task automatic write_with_sends_behind();
+    request_t long_write;
+    request_t sends [$];
+    longint other_start [2];
+    longint other_end [2];
+    longint window_start;
+    longint window_end;
+    real offered;
+    real rate [2];
+    int waited;
+    int segments;
+    phase("1 MiB RDMA write of QP 10 on desc0 and three sends of QP 10 behind it, among paced 4 KiB sends of other QPs");
+    paced_qps[0] = {0, 2, 4, 6, 8, 12, 14};
+    paced_qps[1] = {1, 3, 5, 7, 9, 11, 13, 15};
+    paced_period = 10;
+    paced_on = 1;
+    wait_cycles(400);
+
+    // queue the write and its sends together
+    long_write = make_request(2, 10, 4, 64'd1048576);
+    for (int k = 0; k < 4; k++) long_write.length[k] = 24'd262144;
+    push_request(long_write);
+    for (int i = 0; i < 3; i++) begin
+      sends.push_back(make_request(i == 1 ? 1 : 0, 10, 1, longint'(stimulus.range(64, 1400))));
+      push_request(sends[i]);
+    end
+    segments = segments_of(1048576, 1448, 1);
+
+    // measure both ports while the write is cut
+    waited = 0;
+    while (descriptors_of(long_write.wr_id) == 0 && waited < 1000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    window_start = cycle;
+    other_start[0] = descriptors_port[0] - descriptors_qp[10];
+    other_start[1] = descriptors_port[1];
+    stall_phase_worst = 0;
+    wqe_open_peak = 0;
+    wr_ready_low_worst = 0;
+    waited = 0;
+    while (descriptors_of(long_write.wr_id) < segments && waited < 12 * segments) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    window_end = cycle;
+    other_end[0] = descriptors_port[0] - descriptors_qp[10];
+    other_end[1] = descriptors_port[1];
+    paced_on = 0;
+
+    // Each port is offered 3 segments every 10 cycles. The lanes left beside
+    // the write cut 7 in 8 cycles with 8 lanes, so both ports must keep up.
+    offered = 3.0 / real'(paced_period);
+    phase($sformatf("each port offered %0.3f descriptors per cycle of other QPs, %0d lanes beside the write cut %0.3f",
+                    offered, lanes - 1, real'(lanes - 1) / 8.0));
+    if (2.0 * offered > real'(lanes - 1) / 8.0) report_error("bench: the paced sends need more than the lanes beside the write");
+    for (int port = 0; port < 2; port++) begin
+      rate[port] = real'(other_end[port] - other_start[port]) / real'(window_end - window_start);
+      phase($sformatf("desc%0d carried %0.3f descriptors per cycle of other QPs while the write was cut (at least %0.3f wanted)",
+                      port, rate[port], 0.95 * offered));
+      if (rate[port] < 0.95 * offered)
+        report_error($sformatf("desc%0d fell to %0.3f descriptors per cycle of other QPs behind the write of QP 10, below 95%% of the %0.3f offered",
+                               port, rate[port], offered));
+    end
+    phase($sformatf("the write took %0d cycles; at most %0d work requests open, wr_ready low at most %0d cycles with a beat waiting",
+                    window_end - window_start, wqe_open_peak, wr_ready_low_worst));
+    if (wr_ready_low_worst > SHORT_STALL)
+      report_error($sformatf("wr_ready low for %0d cycles with a beat waiting while the write was cut and no store was full",
+                             wr_ready_low_worst));
+    if (wqe_open_peak > WQE_SLOTS) report_error("bench: the paced sends filled the WQE store");
+    wait_drained();
+
+    // check order on QP 10
+    expect_delivered("1 MiB write of QP 10", long_write.wr_id, 0, segments);
+    foreach (sends[i]) begin
+      expect_delivered($sformatf("send %0d of QP 10", i + 1), sends[i].wr_id, 0, 1);
+      if (descriptors_of(sends[i].wr_id) == 0 || descriptors_of(long_write.wr_id) == 0) continue;
+      if (id_first_descriptor_cycle[sends[i].wr_id] <= id_last_descriptor_cycle[i == 0 ? long_write.wr_id : sends[i - 1].wr_id])
+        report_error($sformatf("send %0d of QP 10 left on cycle %0d, before the message accepted ahead of it had finished",
+                               i + 1, id_first_descriptor_cycle[sends[i].wr_id]));
+      if (completions_of(sends[i].wr_id) > 0 && completions_of(i == 0 ? long_write.wr_id : sends[i - 1].wr_id) > 0
+          && id_completion_cycle[sends[i].wr_id] <= id_completion_cycle[i == 0 ? long_write.wr_id : sends[i - 1].wr_id])
+        report_error($sformatf("the completion of send %0d of QP 10 came before that of the message ahead of it", i + 1));
+    end
+    if (descriptors_of(sends[2].wr_id) > 0)
+      phase($sformatf("QP 10: write done on cycle %0d, its sends on cycles %0d, %0d and %0d", id_last_descriptor_cycle[long_write.wr_id],
+                      id_first_descriptor_cycle[sends[0].wr_id], id_first_descriptor_cycle[sends[1].wr_id],
+                      id_first_descriptor_cycle[sends[2].wr_id]));
+  endtask
+
+  // Stall desc1 while port-1 messages of several segments fill one store, with
+  // a short message for port 0 after every two of them: two-beat work
+  // requests, or read responses when reads is set.
+  task automatic fill_store(bit reads);
+    string     name;
+    int        store;
+    int        expected;
+    int        port;
+    int        qp;
+    longint    bytes;
+    request_t  request;
+    bit [31:0] ids [$];
+    int        ports [$];
+    int        segments [$];
+    bit [31:0] late_id;
+    string     late_name;
+    int        port0_qps [$];
+    int        port1_qps [$];
+    longint    run_start;
+    longint    run_count;
+    longint    best_length;
+    longint    best_count;
+    longint    descriptors_before;
+    int        waited;
+    int        open_count;
+    int        other_open;
+    longint    accepted_before;
+    bit        own_ready;
+
+    name = reads ? "read responses" : "two-beat work requests";
+    store = reads ? RR_SLOTS : WQE_SLOTS;
+    expected = reads ? RR_SLOTS + (lanes - 1) + 4 : WQE_SLOTS + 2;
+    port0_qps = {0};
+    port1_qps = {1, 3, 5, 7, 9, 11, 13, 15};
+    phase($sformatf("desc1 stalled while %s of several segments for port 1 fill the %0d slots of their store, short messages of QP 0 for port 0 between them",
+                    name, store));
+    ready_mode[1] = 2;
+    accepted_before = accepted_total;
+
+    // queue the stream
+    for (int i = 0; i < (reads ? 250 : 440); i++) begin
+      port = i % 3 == 2 ? 0 : 1;
+      qp = port == 1 ? port1_qps[i % port1_qps.size()] : port0_qps[0];
+      bytes = port == 1 ? longint'(stimulus.range(4400, 5600)) : longint'(stimulus.range(1, 1400));
+      if (reads) begin
+        push_rr(qp, bytes);
+        ids.push_back(last_rr().data[63:32]);
+        segments.push_back(segments_of(bytes, 1448, 1));
+      end else begin
+        request = make_request(stimulus.range(0, 2), qp, port == 1 ? 2 : 1, bytes);
+        push_request(request);
+        ids.push_back(request.wr_id);
+        segments.push_back(segments_of_request(request, 1448));
+      end
+      ports.push_back(port);
+    end
+
+    // Take the port-0 rate over the longest stretch in which QP 0 has a
+    // message waiting behind the one being cut. At most two of its open
+    // messages lack a slot and one is being cut, so six open ones keep its
+    // lane fed.
+    run_start = -1;
+    run_count = 0;
+    best_length = 0;
+    best_count = 0;
+    stall_phase_worst = 0;
+    waited = 0;
+    while (waited < 20000) begin
+      descriptors_before = descriptors_port[0];
+      @(posedge core_clk);
+      waited++;
+      if (open_on(port0_qps) >= 6) begin
+        if (run_start < 0) begin
+          run_start = cycle;
+          run_count = 0;
+        end
+        run_count += descriptors_port[0] - descriptors_before;
+        if (cycle - run_start + 1 > best_length) begin
+          best_length = cycle - run_start + 1;
+          best_count = run_count;
+        end
+      end else begin
+        run_start = -1;
+      end
+      if (waited > 400 && open_on(port0_qps) <= 2 && cycle - last_output_cycle > 100) break;
+    end
+    wait_intake_stopped(300, 3000);
+
+    // check the held counts
+    open_count = reads ? rr_open : wqe_open;
+    other_open = reads ? wqe_open : rr_open;
+    own_ready = reads ? rr_ready : wr_ready;
+    phase($sformatf("the intake stopped on cycle %0d after %0d messages with %0d %s accepted and not fully cut (%0d expected), wr_ready %0d, rr_ready %0d",
+                    cycle, accepted_total - accepted_before, open_count, name, expected, wr_ready, rr_ready));
+    if (open_count != expected)
+      report_error($sformatf("desc1 stalled: the intake stopped with %0d %s accepted and not fully cut, expected %0d",
+                             open_count, name, expected));
+    if (other_open != 0) report_error($sformatf("bench: %0d messages of the other kind still open", other_open));
+    if (own_ready) report_error($sformatf("the ready of the %s stays high with all %0d slots taken", name, store));
+    if (best_length < 400) report_error($sformatf("bench: QP 0 had messages waiting for only %0d cycles", best_length));
+    phase($sformatf("desc0 carried %0d descriptors in %0d cycles with messages of QP 0 waiting (at least one every 8 cycles wanted)",
+                    best_count, best_length));
+    if (best_count < best_length / 8 - 1)
+      report_error($sformatf("desc0 carried %0d descriptors in %0d cycles while desc1 was stalled, fewer than one every 8 cycles",
+                             best_count, best_length));
+
+    // Offer port 0 a message of the other kind. It must wait behind the
+    // message that has no slot, whichever port that one is for.
+    if (reads) begin
+      request = make_request(0, 0, 1, 500);
+      push_request(request);
+      late_id = request.wr_id;
+      late_name = "send";
+    end else begin
+      push_rr(0, 500);
+      late_id = last_rr().data[63:32];
+      late_name = "read response";
+    end
+    wait_cycles(300);
+    if (descriptors_of(late_id) != 0)
+      report_error($sformatf("a %s for port 0 offered after the stop was cut before desc1 resumed", late_name));
+    else
+      phase($sformatf("a %s for port 0 offered after the stop waits: no descriptor in 300 cycles", late_name));
+    ids.push_back(late_id);
+    ports.push_back(0);
+    segments.push_back(1);
+
+    // release and check everything
+    ready_mode[1] = 0;
+    wait_drained();
+    expect_all_delivered($sformatf("%s after desc1 resumed", name), ids, ports, segments);
+    phase($sformatf("readies low at most %0d cycles without a full store in this phase", stall_phase_worst));
+  endtask
+
   task automatic run_long_message();
     longint held;
-    longint port0_start;
-    longint port1_start;
     int qps [$];
     request_t request;
-    real rate;
-    real floor_rate;
     longint count_start;
     longint cycle_start;
     int waited;
@@ -1687,63 +2036,34 @@ module wseg_tb;
     for (int qp = 0; qp < 16; qp++) qps.push_back(qp);
     enable_qps(qps, 1448);
 
-    phase("a 1 MiB RDMA write among small messages");
-    request = make_request(2, 0, 4, 64'd1048576);
-    for (int k = 0; k < 4; k++) request.length[k] = 24'd262144;
-    watched_serial = serial_next;
-    wr_ready_low_worst = 0;
-    push_request(request);
-    wait_inputs_sent();
-    port0_start = descriptors_port[0];
-    port1_start = descriptors_port[1];
-    for (int qp = 1; qp < 16; qp++) traffic_qps.push_back(qp);
-    traffic_min_bytes = 2048;
-    traffic_max_bytes = 6144;
-    traffic_min_sges = 1;
-    traffic_max_sges = 4;
-    traffic_rr_percent = 5;
-    traffic_rr_max_bytes = 6000;
-    generating = 1;
-    waited = 0;
-    while (outstanding_qp[0] > 0 && waited < 30000) begin
-      @(posedge core_clk);
-      waited++;
-    end
-    generating = 0;
-    if (watched_segments != 732) report_error($sformatf("the 1 MiB write gave %0d descriptors, expected 732", watched_segments));
-    if (watched_last > watched_first) begin
-      rate = real'(watched_last_total - watched_first_total - (watched_segments - 1)) / real'(watched_last - watched_first);
-      floor_rate = 0.5 * real'(lanes - 1) / 8.0;
-      phase($sformatf("other messages got %0.3f descriptors per cycle while the long write was cut (at least %0.3f wanted)",
-                      rate, floor_rate));
-      phase($sformatf("longest wr_ready low with a beat waiting: %0d cycles, %0d and %0d descriptors on desc0 and desc1",
-                      wr_ready_low_worst, descriptors_port[0] - port0_start, descriptors_port[1] - port1_start));
-      if (rate < floor_rate)
-        report_error($sformatf("while the 1 MiB write was cut, other messages got %0.3f descriptors per cycle, below %0.3f, and wr_ready stayed low %0d cycles",
-                               rate, floor_rate, wr_ready_low_worst));
-    end
-    wait_drained();
+    write_with_sends_behind();
 
-    phase("desc1_ready low for 2000 cycles with fewer than 32 messages waiting for port 1");
+    // Keep both ports below the 256 WQE slots, so that the store never fills.
+    phase("desc1_ready low for 2000 cycles with up to 200 messages waiting for port 1 and 24 for port 0");
     traffic_qps = qps;
     traffic_min_bytes = 4096;
     traffic_max_bytes = 8192;
     traffic_max_sges = 8;
     traffic_rr_percent = 0;
-    traffic_port1_limit = 24;
+    traffic_port_limit = '{24, 200};
     generating = 1;
     wait_cycles(500);
     ready_mode[1] = 2;
     wait_cycles(100);
     count_start = descriptors_port[0];
     cycle_start = cycle;
+    stall_phase_worst = 0;
+    wqe_open_peak = 0;
     wait_cycles(2000);
-    rate = real'(descriptors_port[0] - count_start) / real'(cycle - cycle_start);
-    phase($sformatf("desc0 kept %0.3f descriptors per cycle with %0d messages waiting for port 1", rate, waiting_on_port(1)));
-    if (rate < 0.8 / 8.0) report_error("desc0 slowed below one lane's rate while desc1 was stalled");
+    phase($sformatf("desc0 carried %0d descriptors in %0d cycles with %0d messages waiting for port 1 (at least one every 8 cycles wanted)",
+                    descriptors_port[0] - count_start, cycle - cycle_start, waiting_on_port(1)));
+    if (descriptors_port[0] - count_start < (cycle - cycle_start) / 8 - 1)
+      report_error("desc0 fell below one descriptor every 8 cycles while desc1 was stalled and the WQE store had room");
+    if (waiting_on_port(1) < 150) report_error($sformatf("bench: only %0d messages waiting for port 1", waiting_on_port(1)));
+    phase($sformatf("at most %0d work requests open, readies low at most %0d cycles without a full store", wqe_open_peak, stall_phase_worst));
     ready_mode[1] = 0;
     generating = 0;
-    traffic_port1_limit = 1000;
+    traffic_port_limit = '{1000, 1000};
     wait_drained();
 
     phase("the longest SGE and a 1 MiB send at MULPDU 9216, beside a burst of 160 read responses");
@@ -1757,23 +2077,27 @@ module wseg_tb;
     push_request(request);
     for (int i = 0; i < 160; i++) push_rr(i % 14, i % 9 == 0 ? 0 : longint'(stimulus.range(1, 12000)));
     wait_drained();
+    configure_qp(14, 1, 0, 1448);
+    configure_qp(15, 1, 1, 1448);
 
-    phase("both descriptor ports stalled: at least 32 messages held for each port");
+    // Messages of four segments or more never build their last descriptor
+    // here, since a stalled port holds at most three of a lane's segments.
+    phase("both descriptor ports stalled: 256 three-beat work requests in WQE slots and 1 in the intake");
     ready_mode[0] = 2;
     ready_mode[1] = 2;
     held = accepted_total;
-    for (int i = 0; i < 160; i++) push_request(make_request(0, i % 16, 1, longint'(stimulus.range(1, 1000))));
-    waited = 0;
-    while (waited < 400) begin
-      count_start = accepted_total;
-      wait_cycles(50);
-      waited = (accepted_total == count_start) ? waited + 50 : 0;
-    end
-    phase($sformatf("%0d messages accepted before wr_ready stayed low", accepted_total - held));
-    if (accepted_total - held < 64) report_error("fewer than 32 messages held for each stalled descriptor port");
+    for (int i = 0; i < 290; i++) push_request(make_request(stimulus.range(0, 2), i % 16, 6, longint'(stimulus.range(4400, 5600))));
+    wait_intake_stopped(400, 5000);
+    phase($sformatf("%0d three-beat work requests accepted before wr_ready stayed low, %0d open", accepted_total - held, wqe_open));
+    if (accepted_total - held != WQE_SLOTS + 1)
+      report_error($sformatf("both ports stalled: %0d three-beat work requests accepted, expected %0d", accepted_total - held, WQE_SLOTS + 1));
+    if (wr_ready) report_error("wr_ready stays high with the WQE store full");
     ready_mode[0] = 0;
     ready_mode[1] = 0;
     wait_drained();
+
+    fill_store(0);
+    fill_store(1);
 
     // Give port 0 one long write more than the LANES - 1 lanes it may hold.
     phase($sformatf("desc0 stalled with %0d long writes for port 0, then a read response for each port", lanes));
@@ -1815,6 +2139,7 @@ module wseg_tb;
     int qp;
     int opcode;
     int code;
+    bit is_read;
     int refused;
     int errors_before;
     longint accepted_before;
@@ -1831,6 +2156,7 @@ module wseg_tb;
     for (int i = 0; i < count; i++) begin
       qp = stimulus.chance(50) ? 1 : 7;
       opcode = stimulus.range(0, 2);
+      is_read = 0;
       case (errors_only ? stimulus.range(0, 3) : stimulus.range(0, 5))
         0: begin
           opcode = stimulus.range(3, 15);
@@ -1849,6 +2175,7 @@ module wseg_tb;
         3: begin
           qp = 6;
           opcode = 4;
+          is_read = 1;
           code = 5;
         end
         4: begin
@@ -1857,10 +2184,13 @@ module wseg_tb;
         end
         default: begin
           opcode = 4;
+          is_read = 1;
           code = 0;
         end
       endcase
-      if (opcode == 4) begin
+
+      // Tell read responses by kind, since a refused work request can carry opcode 4 too.
+      if (is_read) begin
         push_rr(qp, longint'(stimulus.range(0, 1000)));
         ids.push_back(last_rr().data[63:32]);
       end else begin
@@ -2346,6 +2676,94 @@ module wseg_tb;
     context_read(1023, 1);
     if (!ring_answered || ring_status != 0 || ring_data != 1)
       report_error($sformatf("next MSN of QP 1023 after one send reads %h, expected 1", ring_data));
+
+    reset_with_stores_full();
+  endtask
+
+  // Stall both descriptor ports and fill both stores: first one read response
+  // for each lane and one for each read-request slot, then two-beat work
+  // requests until the WQE store stops the intake.
+  task automatic fill_both_stores(int qps [$], ref bit [31:0] ids [$], ref int ports [$], ref int segments [$]);
+    request_t request;
+    longint bytes;
+    int qp;
+    enable_qps(qps, 1448);
+    ready_mode[0] = 2;
+    ready_mode[1] = 2;
+    for (int i = 0; i < RR_SLOTS + lanes; i++) begin
+      qp = qps[i % qps.size()];
+      bytes = longint'(stimulus.range(4400, 5600));
+      push_rr(qp, bytes);
+      ids.push_back(last_rr().data[63:32]);
+      ports.push_back(qp % 2);
+      segments.push_back(segments_of(bytes, 1448, 1));
+    end
+    wait_inputs_sent(2000);
+    wait_cycles(50);
+    for (int i = 0; i < 300; i++) begin
+      qp = qps[i % qps.size()];
+      request = make_request(stimulus.range(0, 2), qp, 2, longint'(stimulus.range(4400, 5600)));
+      push_request(request);
+      ids.push_back(request.wr_id);
+      ports.push_back(qp % 2);
+      segments.push_back(segments_of_request(request, 1448));
+    end
+    wait_intake_stopped(300, 5000);
+    phase($sformatf("%0d read responses and %0d work requests accepted and not fully cut (%0d and %0d expected), wr_ready %0d, rr_ready %0d",
+                    rr_open, wqe_open, RR_SLOTS + lanes, WQE_SLOTS + 2, wr_ready, rr_ready));
+    if (rr_open != RR_SLOTS + lanes || wqe_open != WQE_SLOTS + 2)
+      report_error($sformatf("both ports stalled: %0d read responses and %0d work requests held, expected %0d and %0d",
+                             rr_open, wqe_open, RR_SLOTS + lanes, WQE_SLOTS + 2));
+  endtask
+
+  // Reset the core while both stores are full, then fill them once more to
+  // show that the reset gave back every slot. Eight QPs at MULPDU 1448 give
+  // every lane a read response and keep the drain short.
+  task automatic reset_with_stores_full();
+    bit [31:0] dropped [$];
+    bit [31:0] ids [$];
+    int ports [$];
+    int segments [$];
+    int qps [$];
+    int errors_before;
+    phase("both descriptor ports stalled until both stores are full");
+    qps = {8, 9, 10, 11, 12, 13, 14, 15};
+    set_ready_all(0);
+    fill_both_stores(qps, dropped, ports, segments);
+
+    phase("core reset with both stores full");
+    core_reset(16);
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_core_ready();
+    phase($sformatf("wr_ready and rr_ready rose %0d and %0d cycles after the release", wr_rise_cycle - release_cycle - 1,
+                    rr_rise_cycle - release_cycle - 1));
+
+    phase("traffic after the reset");
+    reconfigure();
+    traffic_qps = {0, 1, 2, 4, 5, 6};
+    generating = 1;
+    wait_cycles(300);
+    generating = 0;
+    wait_drained();
+
+    // check that nothing of the dropped messages came out
+    errors_before = error_count;
+    foreach (dropped[i])
+      if (descriptors_of(dropped[i]) != 0 || completions_of(dropped[i]) != 0)
+        report_error($sformatf("message %0d dropped by the reset with both stores full gave %0d descriptors and %0d completions",
+                               i, descriptors_of(dropped[i]), completions_of(dropped[i])));
+    if (error_count == errors_before)
+      phase($sformatf("none of the %0d messages dropped by the reset gave a descriptor or a completion", dropped.size()));
+
+    phase("both stores filled again after the reset, then both ports released");
+    ports.delete();
+    segments.delete();
+    fill_both_stores(qps, ids, ports, segments);
+    ready_mode[0] = 0;
+    ready_mode[1] = 0;
+    wait_drained();
+    expect_all_delivered("messages that filled both stores after the reset", ids, ports, segments);
   endtask
 
   task automatic run_reset_ring();
@@ -2680,6 +3098,7 @@ module wseg_tb;
     maker = new(stimulus);
     board = new;
     foreach (outstanding_qp[qp]) outstanding_qp[qp] = 0;
+    foreach (descriptors_qp[qp]) descriptors_qp[qp] = 0;
     ring_rst_n = 0;
     ring_in_valid = 0;
     ring_in_data = 0;
@@ -2697,6 +3116,8 @@ module wseg_tb;
       if (!case_mode) wait_drained();
       phase($sformatf("%0d descriptors, %0d completions, %0d messages accepted in %0d cycles, at most %0d open outcomes for a QP",
                       descriptors_total, completions_total, accepted_total, cycle, board.most_worlds));
+      phase($sformatf("longest wr_ready and rr_ready low with cpl_ready high and no store full: %0d and %0d cycles",
+                      wr_stall_worst, rr_stall_worst));
       end_run();
     end
   end

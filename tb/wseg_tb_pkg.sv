@@ -289,6 +289,7 @@ package wseg_tb_pkg;
     int        write_word;
     bit [31:0] write_value;
     bit [31:0] read_values [$];
+    bit [63:0] message_sum;
 
     function world copy();
       world other;
@@ -301,6 +302,7 @@ package wseg_tb_pkg;
       other.write_word = write_word;
       other.write_value = write_value;
       other.read_values = read_values;
+      other.message_sum = message_sum;
       return other;
     endfunction
 
@@ -319,6 +321,30 @@ package wseg_tb_pkg;
       foreach (read_values[i])
         if (read_values[i] != other.read_values[i]) return 0;
       return 1;
+    endfunction
+
+    // Worlds of one QP share each message's header by serial and differ in
+    // the fields taken from the context, the cutting state and the order of
+    // messages taken on one edge. A key covers these and the serial ahead of
+    // the message in its queue. The sum of the keys is kept up to date, so a
+    // signature costs no walk over the messages.
+    function bit [63:0] message_key(message_t m, bit [31:0] ahead);
+      bit [63:0] key;
+      key = ({m.serial, m.msn} ^ {ahead, 32'h7f4a_7c15}) * 64'h0000_0100_0000_01b3;
+      key = (key ^ {m.mulpdu, m.port, m.cut_done, m.index, m.offset[9:0], m.sent[31:0]}) * 64'h0000_0100_0000_01b3;
+      key = (key ^ m.last_edge) * 64'h0000_0100_0000_01b3;
+      return key ^ (key >> 29);
+    endfunction
+
+    function bit [63:0] signature();
+      bit [63:0] key;
+      key = {context_word[0], context_word[1]} ^ {context_word[3], context_word[2]} * 64'd31;
+      key = (key ^ {write_pending, 31'(write_word), write_value}) * 64'h0000_0100_0000_01b3;
+      key = (key ^ {32'(messages[0].size()), 32'(messages[1].size())}) * 64'h0000_0100_0000_01b3;
+      key = (key ^ message_sum) * 64'h0000_0100_0000_01b3;
+      foreach (errors[i]) key = (key ^ errors[i]) * 64'h0000_0100_0000_01b3;
+      foreach (read_values[i]) key = (key ^ 64'(read_values[i])) * 64'h0000_0100_0000_01b3;
+      return key;
     endfunction
 
     function bit idle();
@@ -347,6 +373,7 @@ package wseg_tb_pkg;
         m.msn = context_word[1];
         context_word[1] += 1;
       end
+      message_sum += message_key(m, messages[m.port].size() > 0 ? messages[m.port][$].serial : 32'h0);
       messages[m.port].push_back(m);
     endfunction
 
@@ -374,6 +401,7 @@ package wseg_tb_pkg;
       int position;
       message_t m;
       bit [511:0] expected;
+      bit [31:0] ahead;
       first = 0;
       position = next_to_cut(port);
       if (position < 0) return -1;
@@ -382,6 +410,8 @@ package wseg_tb_pkg;
       expected = cut_segment(m);
       if (expected != word) return -1;
       if (m.cut_done) m.last_edge = 64'(at_edge);
+      ahead = position > 0 ? messages[port][position - 1].serial : 32'h0;
+      message_sum += message_key(m, ahead) - message_key(messages[port][position], ahead);
       messages[port][position] = m;
       return int'(m.serial);
     endfunction
@@ -399,6 +429,9 @@ package wseg_tb_pkg;
       for (int port = 0; port < 2; port++)
         if (messages[port].size() > 0)
           if (messages[port][0].cut_done && longint'(messages[port][0].last_edge) < at_edge && completion_word(messages[port][0], 0) == word) begin
+            message_sum -= message_key(messages[port][0], 32'h0);
+            if (messages[port].size() > 1)
+              message_sum += message_key(messages[port][1], 32'h0) - message_key(messages[port][1], messages[port][0].serial);
             void'(messages[port].pop_front());
             return 1;
           end
@@ -443,14 +476,34 @@ package wseg_tb_pkg;
       answer_time = 64'h7fff_ffff_ffff_ffff;
     endfunction
 
+    // Drop repeated worlds. Worlds are bucketed by signature and compared in
+    // full only within a bucket, because a QP with a long backlog can hold
+    // thousands of worlds of hundreds of messages while its ring writes wait
+    // for descriptors to settle them.
     function void prune(int qp);
-      world kept [$];
-      bit twin;
+      world      kept [$];
+      int        first [bit [63:0]];
+      int        next_in_bucket [$];
+      bit [63:0] key;
+      bit        twin;
+      int        at;
+      if (worlds[qp].size() < 2) begin
+        if (worlds[qp].size() > most_worlds) most_worlds = worlds[qp].size();
+        return;
+      end
       foreach (worlds[qp][i]) begin
+        key = worlds[qp][i].signature();
         twin = 0;
-        foreach (kept[j])
-          if (kept[j].same(worlds[qp][i])) twin = 1;
-        if (!twin) kept.push_back(worlds[qp][i]);
+        at = first.exists(key) ? first[key] : -1;
+        while (at >= 0 && !twin) begin
+          if (kept[at].same(worlds[qp][i])) twin = 1;
+          at = next_in_bucket[at];
+        end
+        if (!twin) begin
+          next_in_bucket.push_back(first.exists(key) ? first[key] : -1);
+          first[key] = kept.size();
+          kept.push_back(worlds[qp][i]);
+        end
       end
       worlds[qp] = kept;
       if (kept.size() > most_worlds) most_worlds = kept.size();
@@ -472,6 +525,7 @@ package wseg_tb_pkg;
       int   order [$];
       int   qps [$];
       bit   seen;
+      bit   grew;
       foreach (messages[i]) begin
         seen = 0;
         foreach (qps[j])
@@ -512,8 +566,10 @@ package wseg_tb_pkg;
             foreach (line[l]) result.push_back(line[l]);
           end
         end
+        // Worlds that only took the message stay apart, so skip the search.
+        grew = result.size() != worlds[qp].size();
         worlds[qp] = result;
-        prune(qp);
+        if (grew || write_open) prune(qp);
       end
     endfunction
 
