@@ -4,6 +4,8 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := help
 PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/wseg.toml
+# The whole sign-off of some 120,000 cells fits the machine's memory on four cores.
+SIGNOFF_JOBS ?= 4
 PLACED_DEF = build/pnr/wseg.place.def
 
 include tools/synth.mk
@@ -65,7 +67,7 @@ own-checks: layout
 # Both run, and the target fails if either does.
 signoff: layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -1,6 +1,12 @@
 include = "signoff/wseg.limits.toml"
 design = "design.json"
 
+# Give the checks' tools four times their time-outs. At this size the mutant
+# check's proof that a clock-gate enable changes no output stayed undecided
+# in the default time (survivors 29 and 95 of the first run on the
+# dispatcher's lists).
+patience = 4
+
 [vars]
 layout = "build/pnr"
 
