@@ -6,6 +6,9 @@ PYTHON ?= python3
 SIGNOFF_CONFIG = signoff/wseg.toml
 # The whole sign-off of some 120,000 cells fits the machine's memory on four cores.
 SIGNOFF_JOBS ?= 4
+# SIGNOFF_FLAGS=--record writes the run's figures to runs/signoff.csv, which
+# the record check compares later runs with.
+SIGNOFF_FLAGS ?=
 PLACED_DEF = build/pnr/wseg.place.def
 
 include tools/synth.mk
@@ -67,7 +70,7 @@ own-checks: layout
 # Both run, and the target fails if either does.
 signoff: layout
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
