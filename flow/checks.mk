@@ -22,7 +22,7 @@ LAYOUT_CHECKS = clock-check vt-check outline-check rule-check views-check
 # that no longer fails is a fault too.
 PENDING ?= signoff/pending
 layout-checks:
-	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt lef_rules.rpt views_slow.rpt views_fast.rpt)
+	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt lef_rules.rpt wseg_rules.rpt views_slow.rpt views_fast.rpt)
 	@status=0; for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory -f flow/checks.mk $$check; \
 	  $(PYTHON) scripts/check_pending.py --check $$check --reports $(CHECK_DIR) --pending $(PENDING) || status=1; \
@@ -71,6 +71,10 @@ rule-check:
 	echo "rule-check: $(PNR_DIR)/views/wseg.lef"; \
 	$(KLAYOUT_PYTHON) scripts/check_gds_rules.py --lef $(PNR_DIR)/views/wseg.lef \
 	  --report $(CHECK_DIR)/lef_rules.rpt || status=1; \
+	echo "rule-check: rule report"; \
+	mkdir -p $(PNR_DIR)/views; \
+	$(PYTHON) scripts/rule_report.py --database $(CHECK_DIR)/rules.rpt --gds $(CHECK_DIR)/gds_rules.rpt \
+	  --lef $(CHECK_DIR)/lef_rules.rpt --report $(CHECK_DIR)/wseg_rules.rpt $(PNR_DIR)/views/wseg_rules.rpt || status=1; \
 	exit $$status
 
 # Compare the timing models with flat timing of the layout, port by port
@@ -120,7 +124,7 @@ layout-checks-bad:
 	  --mutate $(BAD_DIR)/outline/wseg.floorplan.def
 	@ln -s $(abspath $(PNR_DIR)/wseg.place.def) $(BAD_DIR)/outline/wseg.place.def
 	@ln -s $(abspath $(PNR_DIR)/reports/floorplan.rpt) $(BAD_DIR)/outline/reports/floorplan.rpt
-	@echo "FAIL utilization aspect" > $(BAD_DIR)/outline/expected.txt
+	@echo "FAIL frozen_outline" > $(BAD_DIR)/outline/expected.txt
 	@$(call expect_failure,outline-check,$(BAD_DIR)/outline)
 	@echo "bad copy for rule-check: a box on a reserved track, a stray trunk wire, a cell against its neighbour, an obstruction on a reserved track of the abstract"
 	@RULE_DB=$(PNR_DIR)/wseg.final.odb RULE_MUTATE=$(BAD_DIR)/rules \
@@ -132,7 +136,16 @@ layout-checks-bad:
 	  --mutate $(BAD_DIR)/rules/views/wseg.lef
 	@cat $(BAD_DIR)/rules/rules_expected.txt $(BAD_DIR)/rules/gds_rules_expected.txt \
 	  $(BAD_DIR)/rules/views/lef_rules_expected.txt > $(BAD_DIR)/rules/expected.txt
+	@echo "FAIL check_verdict clock_trunks padding reserved_tracks" >> $(BAD_DIR)/rules/expected.txt
 	@$(call expect_failure,rule-check,$(BAD_DIR)/rules)
+	@echo "bad copy for the rule report: the padding lines cut from the database check's report"
+	@grep -v '^padd' $(CHECK_DIR)/rules.rpt > $(BAD_DIR)/rules/rules_cut.rpt
+	@if $(PYTHON) scripts/rule_report.py --database $(BAD_DIR)/rules/rules_cut.rpt --gds $(CHECK_DIR)/gds_rules.rpt \
+	  --lef $(CHECK_DIR)/lef_rules.rpt --report $(BAD_DIR)/rules/cut_report.rpt > $(BAD_DIR)/rules/cut.out 2>&1; then \
+	  echo "the rule report passed a report without its padding lines"; exit 1; fi
+	@grep -qF "no line 'padded_masters_used" $(BAD_DIR)/rules/cut.out \
+	  || { echo "the rule report failed, but not on the missing padding lines"; cat $(BAD_DIR)/rules/cut.out; exit 1; }
+	@echo "the rule report failed on the cut report as it must: $$(tail -1 $(BAD_DIR)/rules/cut.out)"
 	@echo "bad copy for views-check: the SS model's desc0_valid 20 ps later"
 	@mkdir -p $(BAD_DIR)/views
 	@CHECK_DIR=$(BAD_DIR)/views PNR_DIR=$(PNR_DIR) PNR_CORNER=slow VIEW_SESSION=model VIEW_MUTATE=$(BAD_DIR)/views/views \

@@ -9,7 +9,7 @@ REPORTS = {
     "clock-check": ["clocks.rpt"],
     "vt-check": ["vt.rpt"],
     "outline-check": ["outline.rpt"],
-    "rule-check": ["rules.rpt", "gds_rules.rpt", "lef_rules.rpt"],
+    "rule-check": ["rules.rpt", "gds_rules.rpt", "lef_rules.rpt", "wseg_rules.rpt"],
     "views-check": ["views_slow.rpt", "views_fast.rpt"],
 }
 

@@ -555,6 +555,8 @@ set failures {}
 puts $channel "database $db_file"
 
 puts $channel "reserved_tracks $reserved_count of $track_count $reserved_layer_name"
+puts $channel [format "reserved_track_grid first_um %.3f pitch_um %.3f period %d die_west_um %.3f" \
+  [expr {double($track_first) / $dbu}] $pitch_um $reserved_period [expr {double([$die xMin]) / $dbu}]]
 puts $channel "track_grid_matches_kit $grid_matches"
 puts $channel "reservation_obstructions $reservations"
 puts $channel "wires_checked $wire_count special_boxes_checked $special_count"
