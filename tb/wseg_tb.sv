@@ -2023,6 +2023,136 @@ module wseg_tb;
     phase($sformatf("readies low at most %0d cycles without a full store in this phase", stall_phase_worst));
   endtask
 
+  // Wait for the first descriptor of a message. For a message of one segment
+  // the slot has been given back by then.
+  task automatic wait_descriptor(bit [31:0] id, string name, int limit = 2000);
+    int waited;
+    waited = 0;
+    while (descriptors_of(id) == 0 && waited < limit) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (descriptors_of(id) == 0) report_error($sformatf("%s: no descriptor in %0d cycles", name, limit));
+  endtask
+
+  // With desc1 stalled, port-1 work requests hold the low WQE slots, so the
+  // messages of QP 310 on desc0 take the high ones. In each round desc0 is
+  // stalled behind a read response of QP 310 with two more in the lane's wait
+  // entries, and two sends of QP 310 move into the lane's list, each followed
+  // by idle intake cycles. Each round leaves one more port-1 send in a slot,
+  // so the sends of the next round take the next slot up.
+  task automatic lane_lists_on_high_slots(int held, int rounds);
+    int        fill_qps [$];
+    int        lane_qp;
+    int        qp;
+    longint    cycle_start;
+    request_t  request;
+    bit [31:0] ids [$];
+    int        ports [$];
+    int        segments [$];
+    bit [31:0] last_id;
+
+    lane_qp = 310;
+    for (int k = 0; k < lanes - 1; k++) begin
+      fill_qps.push_back(300 + k);
+      configure_qp(300 + k, 1, 1, 1448);
+    end
+    configure_qp(lane_qp, 1, 0, 1448);
+    phase($sformatf("desc1 stalled with %0d work requests for port 1 in the low WQE slots, then %0d rounds of QP %0d sends moving into its lane's list on desc0",
+                    held, rounds, lane_qp));
+    cycle_start = cycle;
+    ready_mode[1] = 2;
+
+    // Fill the low slots. The first message of each QP has four segments,
+    // so its lane never finishes it while desc1 is stalled.
+    for (int i = 0; i < held; i++) begin
+      request = make_request(stimulus.range(0, 2), fill_qps[i % fill_qps.size()], stimulus.range(1, 4),
+                             i < fill_qps.size() ? 64'd5000 : longint'(stimulus.range(1500, 2800)));
+      push_request(request);
+      ids.push_back(request.wr_id);
+      ports.push_back(1);
+      segments.push_back(segments_of_request(request, 1448));
+    end
+    wait_inputs_sent();
+    wait_cycles(40);
+    phase($sformatf("%0d work requests open on desc1", wqe_open));
+
+    for (int round = 0; round < rounds; round++) begin
+      // stall desc0 with both wait entries taken
+      ready_mode[0] = 2;
+      push_rr(lane_qp, 5000);
+      ids.push_back(last_rr().data[63:32]);
+      ports.push_back(0);
+      segments.push_back(segments_of(5000, 1448, 1));
+      for (int k = 0; k < 2; k++) begin
+        push_rr(lane_qp, 0);
+        ids.push_back(last_rr().data[63:32]);
+        ports.push_back(0);
+        segments.push_back(1);
+      end
+      wait_inputs_sent();
+      wait_cycles(2);
+
+      // Move two sends into the lane's list, with idle intake cycles after
+      // each. desc0 is released once the second send has moved, and the intake
+      // stays idle until the lane has refilled its wait entries from the list
+      // and cut both sends.
+      for (int k = 0; k < 2; k++) begin
+        request = make_request(stimulus.range(0, 2), lane_qp, 0, 0);
+        push_request(request);
+        ids.push_back(request.wr_id);
+        ports.push_back(0);
+        segments.push_back(1);
+        wait_inputs_sent();
+        wait_cycles(k == 0 ? stimulus.range(16, 24) : 8);
+      end
+      ready_mode[0] = 0;
+      wait_descriptor(request.wr_id, $sformatf("round %0d, second send in the lane's list", round));
+
+      // Send two messages straight to the lane, queue a port-1 send behind
+      // them and then send one more. The free list hands the port-1 send the
+      // slot of the second send that moved, which was the last handle pushed
+      // onto port 0's list. A read response follows the port-1 send in its
+      // stalled lane's list, and the last direct send is offered while that
+      // slot is still the tail of port 0's list.
+      for (int k = 0; k < 2; k++) begin
+        request = make_request(stimulus.range(0, 2), lane_qp, 0, 0);
+        push_request(request);
+        ids.push_back(request.wr_id);
+        ports.push_back(0);
+        segments.push_back(1);
+      end
+      last_id = request.wr_id;
+      qp = fill_qps[round % fill_qps.size()];
+      request = make_request(0, qp, 0, 0);
+      push_request(request);
+      ids.push_back(request.wr_id);
+      ports.push_back(1);
+      segments.push_back(1);
+      wait_inputs_sent();
+      push_rr(qp, 0);
+      ids.push_back(last_rr().data[63:32]);
+      ports.push_back(1);
+      segments.push_back(1);
+      wait_inputs_sent();
+      wait_descriptor(last_id, $sformatf("round %0d, direct sends", round));
+      request = make_request(stimulus.range(0, 2), lane_qp, 0, 0);
+      push_request(request);
+      ids.push_back(request.wr_id);
+      ports.push_back(0);
+      segments.push_back(1);
+      wait_descriptor(request.wr_id, $sformatf("round %0d, last direct send", round));
+
+      if (round % 20 == 19) phase($sformatf("round %0d done, %0d work requests open on desc1", round + 1, wqe_open));
+    end
+
+    // release and check everything
+    phase($sformatf("desc1 released after %0d cycles, %0d work requests open", cycle - cycle_start, wqe_open));
+    ready_mode[1] = 0;
+    wait_drained();
+    expect_all_delivered("lane lists on the high WQE slots", ids, ports, segments);
+  endtask
+
   task automatic run_long_message();
     longint held;
     int qps [$];
@@ -2125,6 +2255,11 @@ module wseg_tb;
     wait_drained();
     expect_delivered("port-0 read response once desc0_ready returns", stalled_read.data[63:32], 0, segments_of(5000, 1448, 1));
     expect_read_fields("port-0 read response", stalled_read);
+
+    // Walk from 160 held slots to eight short of the top of the WQE store,
+    // which leaves room for a round's own messages and the two slots that the
+    // free list takes out ahead.
+    lane_lists_on_high_slots(160, WQE_SLOTS - 160 - 8);
   endtask
 
   // Hold cpl_ready low while count messages finish, then release it and
