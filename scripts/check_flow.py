@@ -69,14 +69,17 @@ def main():
             misses.setdefault("flow_setup_slack", []).append(f"{stage} {worst} ps")
 
         # Read hold slack after the clock tree
+        # The ECO stage repairs the hold that detailed routing leaves, so the
+        # route stage's hold is shown and judged after the ECO instead.
         if stage in ("cts", "route", "eco", "final"):
             try:
                 hold = figure(text, "hold_wns_ps", path)
             except ValueError as error:
                 faults.append(str(error))
             else:
-                print(f"check_flow: {stage} worst hold slack {hold} ps")
-                if hold < 0:
+                print(f"check_flow: {stage} worst hold slack {hold} ps"
+                      + (", repaired by the ECO stage" if stage == "route" and hold < 0 else ""))
+                if hold < 0 and stage != "route":
                     misses.setdefault("flow_hold_slack", []).append(f"{stage} {hold} ps")
 
         # Read the global route overflow
