@@ -31,6 +31,9 @@ Views
        number
    * - ``wseg_slow.lib``, ``wseg_fast.lib``
      - Timing models at the SS and FF corners, one cell ``wseg`` each
+   * - ``wseg_rules.rpt``
+     - Rule report of the routed database, the GDS and the abstract (see
+       Manufacturing rules). ``make rule-check`` writes it.
 
 Placement
 ---------
@@ -41,8 +44,7 @@ chip's tracks, and tracks 0, 3, 6 and so on, counted from the block's west
 edge, are the chip's reserved feedthrough tracks. The abstract leaves each of
 them open with exactly the spacing to the block's own M7 wires, so a top wire
 of the default width (0.032 um) can run straight over the block on any of
-them. ``make rule-check`` checks the abstract, the GDS and the routed
-database for shapes on those tracks.
+them.
 
 The die is 304.128 um by 235.440 um. The signal pins are on M4 along the
 west and east edges and on M5 along the north edge:
@@ -61,8 +63,33 @@ west and east edges and on M5 along the north edge:
 
 The supply pins are the block's M8 and M9 straps (``VDD`` and ``VSS``,
 1.6 um wide at a 10.8 um pitch). Connect the top's grid to them from M9 or
-above. The static IR drop inside the block was 1.25% at the workload's power
-(run r14), so the top's own drop must stay within the rest of the 3% budget.
+above. The static IR drop inside the block was 1.29% at the workload's power
+on r16, so the top's own drop must stay within the rest of the 3% budget.
+The sign-off of r17 gave no drop figure, because the workload's gate-level
+run, which gives the activity, hangs there (see What was not checked).
+
+Manufacturing rules
+-------------------
+
+The rule report (``wseg_rules.rpt``) is built from the routed database, the
+GDS and the abstract, and fails if any figure is not as the rules require.
+On r17 it reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - r17
+   * - Every third M7 track, from the die's west edge, reserved
+     - 1,584 of 4,752 tracks reserved (the first at x = 0.016 um, 0.064 um
+       pitch), with 0 block shapes on them in the database, the GDS and
+       the abstract
+   * - Clock trunks on M6 and M7 only
+     - 603 trunk nets, 10,131.6 um on M6 and 14,368.9 um on M7. The 221 um
+       below M6 lie within 0.5 um of a cell pin, where the via stack meets
+       the pin, and no trunk shape below M6 reaches further.
+   * - One site of padding each side of a cell with six or more signal pins
+     - 23,310 such instances, all padded
 
 Timing
 ------
@@ -84,23 +111,23 @@ were 31 ps more pessimistic than flat timing at SS.
 
 ``make views-check`` times the routed layout flat and then each model in a
 wrapper, with every port at zero delay on its own clock, and compares the
-worst slack through each port. On r16 the models came within 3.6 ps of flat
-timing at SS (setup) and 0.7 ps at FF (hold) on all 1,885 timed ports. The
+worst slack through each port. On r17 the models came within 3.7 ps of flat
+timing at SS (setup) and 0.3 ps at FF (hold) on all 1,885 timed ports. The
 other 84 ports are the constant outputs and unread inputs that the
 interface reserves.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock insertion delay, run r16
+   * - Clock insertion delay, run r17
      - SS
      - FF
    * - ``core_clk``, mean (range)
-     - 310 ps (285 to 331)
-     - 201 ps (186 to 214)
+     - 303 ps (280 to 321)
+     - 198 ps (186 to 211)
    * - ``ring_clk``, mean (range)
-     - 166 ps (164 to 168)
-     - 114 ps (113 to 115)
+     - 161 ps (156 to 163)
+     - 105 ps (102 to 106)
 
 The port budgets of the specification count from the mean clock arrival at
 the registers, so the written constraints give each port delay with a
@@ -111,13 +138,50 @@ top needs no path between the two clocks at the block's ports.
 The SRAMs have typical views only, with a 10% derate in the block's
 constraints. Figures that rest on them are estimates.
 
+Resets
+------
+
+Both resets are synchronous and active low, and each is registered inside
+the block before it fans out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - After its release
+   * - ``core_rst_n``
+     - 16 ``core_clk`` cycles
+     - The block clears all 1,024 contexts in 256 cycles and raises
+       ``wr_ready`` and ``rr_ready`` at most 260 cycles after the first edge
+       that samples the reset high
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - A frame whose first beat comes on the edge after the release, or
+       later, is taken
+
+The interface document, section Resets, gives what each reset drops.
+
 Test
 ----
 
-The netlist has 17 scan chains of SDFH flip-flops: 16 on ``core_clk``
-(``scan_in[15:0]`` to ``scan_out[15:0]``) and one on ``ring_clk``
-(``scan_in[16]`` to ``scan_out[16]``). ASAP7's scan flip-flop has only an
-inverted output, so a chain inverts its data once for every flip-flop on it.
+The netlist has 17 scan chains of SDFH flip-flops: 16 of 1,701 flip-flops
+each on ``core_clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one of
+170 on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``), in r17. ASAP7's
+scan flip-flop has only an inverted output, so a chain inverts its data once
+for every flip-flop on it.
 ``scan_en`` reaches every chain and every clock gate's test enable through its
 own buffer tree. The shift mode's constraints hold ``scan_en`` high and time
 both clocks at 10 ns.
+
+What was not checked
+--------------------
+
+* The gate-level runs of the sign-off hang in eight of twelve runs on the
+  synthesized and the routed netlist of r17, although the routed netlist is
+  proved equal to the RTL and the RTL passes every run. The cause is not yet
+  found, so power and IR drop of r17 have no figure.
+* The deck's DRC runs on a sample of the die's windows, not on all of them.
+* The SRAMs have typical views only. Timing through them carries a 10%
+  derate and is an estimate, and their power is the sign-off's estimate.
+* The timing models have not been read by a top design.

@@ -163,3 +163,23 @@ decided something is beside this file.
      - 29, none short of tracks
      - 0 router; 0 deck markers beyond a stock block's (sampled windows)
      - 15,951 (99,037 cells, fillers and taps aside)
+   * - r17a
+     - c9e0b72
+     - whole flow on the dispatcher's linked lists; channels as before
+     - +20.4 routed, extracted
+     - 0
+     - +5.8 routed (FF), extracted
+     - 87 before the tree, 83 after; none short of tracks
+     - 0 router
+     - not kept (its report was overwritten by r17)
+   * - r17
+     - c9e0b72
+     - whole flow, two macro channels 2 um wider, hold repair in the ECO
+       stage; whole sign-off from a clean checkout (FAIL: gate-level runs,
+       power, IR)
+     - +21.0 routed, extracted; +24.3 by the sign-off
+     - 0
+     - +6.7 routed (FF), extracted; +7.0 by the sign-off
+     - 47 before the tree, 45 after; none short of tracks
+     - 0 router
+     - 20,782

@@ -5,64 +5,72 @@ It takes sends, RDMA writes and read responses, cuts every message into DDP
 segments that each fill one TCP segment, and hands one 512-bit descriptor per
 segment to one of two TCP transmit engines, with one 64-bit completion per
 message. It is closed as one flat level on ASAP7 at 1.175 GHz, with 22 SRAM
-macros and about 71,000 instances after synthesis at eight lanes.
+macros and about 96,000 instances after synthesis at eight lanes.
 
-<img src="runs/wseg_place.png" alt="Placed layout (r16): macro rows north and south, logic band and lanes" width="480">
+<img src="runs/wseg_final.png" alt="Routed layout (r17): macro rows north and south, logic band and lanes" width="480">
 
-**Status: not signed off.** The design is routed to GDS at full size with no
-router violation, and `make layout` also builds the hand-off views (GDS, LEF
-abstract, Liberty at SS and FF, netlist, SPEF and SDC), which the
-Wainwright-SEG integration notes describe. The last whole sign-off, on r16, ends
-SIGNOFF OPEN: every check passes but the mutant score, which is one mutant
-short and listed in `signoff/pending`. The RTL is frozen (see below). The
-figures come from run r16 (RTL of commit 90308bc, layout of the flow of
-commit 741da2b, which later commits rebuild unchanged) and its whole
-sign-off. Runs are listed in `runs/runs.rst`.
+**Status: not signed off.** Since r17 the dispatcher keeps each port's order
+in linked lists over all 384 slots, so the stores reach the capacity that the
+requirements give them (design review items R11 to R14). The design is routed
+to GDS inside the outline fixed at freeze with no router violation, and
+`make layout` builds the hand-off views, which the Wainwright-SEG
+integration notes describe. The whole sign-off of r17, from a clean checkout,
+ended SIGNOFF FAIL: 24 checks pass, and the gate-level runs fail, with power and IR drop, which take their activity from a gate-level run (all three now listed in `signoff/pending`). The figures come from run r17 (layout of the flow
+of commit 63ee504, which later commits rebuild unchanged; the testbench
+gained one phase after it) and its whole sign-off. Runs are listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +45.1 ps by the sign-off; +36.2 ps by the flow's timer | sign-off `slack`, r16 final report |
-| Hold at FF | no violation | hold slack +5.1 ps by the sign-off; +6.6 ps by the flow's timer | sign-off `slack`, r16 final report |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +24.3 ps by the sign-off; +21.0 ps by the flow's timer | sign-off `slack`, r17 final report |
+| Hold at FF | no violation | hold slack +7.0 ps by the sign-off; +6.7 ps by the flow's timer | sign-off `slack`, r17 final report |
 | Latency, accepted request to first descriptor | at most 16 cycles | 13 cycles | bench `latency` |
-| Lane throughput on the workload | at least 95% | 99.96% (999.6 descriptors per 1,000 cycles, 8 lanes) | bench `workload` |
-| Instances | about 76,000 | 71,046 after synthesis; 99,037 routed, fillers and taps aside | synthesis report, r16 `make vt-check` |
-| SLVT share | at most 25% | 6.4% after synthesis, 8.9% routed | r16 |
-| SRAM macros | 22 | 22 | r16 |
-| Starting utilization | 56% | 55.79% | r16, `make outline-check` |
-| Outline | about 1.3:1 | core 300.672 x 231.120 um (1.30:1) | r16, `make outline-check` |
-| Clock skew, SRAM clock pins included | at most 60 ps | 46.8 ps at SS, 28.0 ps at FF (core_clk); 46.3 ps by the sign-off | r16 `make clock-check`, sign-off `clocks` |
-| Clock-pin slew | at most 60 ps | 34.0 ps at SS; 27.1 ps by the sign-off | r16, `make clock-check`, sign-off `clocks` |
-| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 29 tracks over the routing reserve (listed) | r16 |
-| Router violations | none | 0 | r16 |
-| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r16) |
-| Static IR drop | at most 3% per rail | 1.29% (9.0 mV), static, SRAM power estimated | sign-off `ir` (r16) |
-| Power at the workload | no limit given | 135.2 mW, SRAM power estimated | sign-off `power` (r16) |
-| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | no shape on a reserved track in the database, the GDS or the abstract; every trunk wire on M6 or M7 after the ECO stage; no padding fault | r16, `make rule-check` |
-| Scan chains | 17, every flip-flop | 17 chains, 20,977 flip-flops, shift test passes on every chain | r16, `make scan-shift` |
-| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0, in 41 s | r16, `make equivalence-layout` |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC | all built by `make layout`; the timing models' slack at every port within 3.6 ps of flat timing at SS and 0.7 ps at FF | r16, `make views-check` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 25 of 30 (listed), 16 of 20 | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.1% of lines, 98.5% of branches | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at both corners | SIGNOFF OPEN: 28 checks pass, mutants open and listed | sign-off, r16 |
+| Lane throughput on the workload | at least 95% | 99.98% (999.8 descriptors per 1,000 cycles, 8 lanes) | bench `workload` |
+| Stores' capacity | 256 work requests, 128 read responses | reached: a stalled port's messages fill each store, and only a full store holds the inputs low | bench `long_message`, `reset_core` |
+| Instances | about 76,000 | 96,459 after synthesis (the dispatcher's lists add about 26,000); 96,080 logic cells; 120,035 placed cells routed, fillers and taps aside | synthesis report, sign-off `size` |
+| SLVT share | at most 25% | 6.7% after synthesis, 7.2% routed | r17 |
+| SRAM macros | 22 | 22 | r17 |
+| Outline | fixed at freeze: die 304.128 x 235.440 um | the same; starting utilization 62.5% (55.8% before the lists) | r17, `make outline-check` |
+| Clock skew, SRAM clock pins included | at most 60 ps | 40.9 ps at SS, 25.6 ps at FF (core_clk); 36.5 ps by the sign-off | r17 `make clock-check`, sign-off `clocks` |
+| Clock-pin slew | at most 60 ps | 34.9 ps at SS; 25.2 ps by the sign-off | r17 `make clock-check`, sign-off `clocks` |
+| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 47 tracks before the tree and 45 after it over the routing reserve (listed) | r17 |
+| Router violations | none | 0 | r17 |
+| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r17) |
+| Static IR drop | at most 3% per rail | not measured (listed): the workload run on the routed netlist hangs; 1.29% at r16, static, SRAM power estimated | sign-off `ir` (r17) |
+| Power at the workload | no limit given | not measured (listed): as for IR drop; 135.2 mW at r16, SRAM power estimated | sign-off `power` (r17) |
+| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | rule report: 0 shapes on the 1,584 reserved tracks in the database, the GDS and the abstract; 99.1% of trunk wire on M6 and M7, the rest within 0.5 um of a pin; 23,310 instances with six or more signal pins, all padded | r17, `make rule-check` |
+| Scan chains | 17, every flip-flop | 17 chains, 27,386 flip-flops, shift test passes on every chain | r17, `make scan-shift` |
+| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0 in 78 s (own check), with the RTL allowed to power up in whatever state serves; the sign-off's own register comparison passes, with 47 of 86,082 points of the dispatcher's port heads resting on 20,000 random cycles | r17, `make equivalence-layout` |
+| Gate-level runs | the bench passes on both netlists | 8 of 24 items pass; eight runs hang on both netlists (listed) | sign-off `gatesim` (r17) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all built; the timing models' slack at every port within 3.7 ps of flat timing at SS and 0.3 ps at FF | r17, `make views-check` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (the survivor on table entry 182 is caught by the testbench after r17's run) | sign-off `mutants` |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL: gatesim, power, ir (listed) | sign-off, r17 |
 
 Every miss above is listed in `signoff/pending` with its figure. The global
 router keeps a quarter of each layer's tracks for detailed routing, and
-leaves 3 to 46 tracks of overflow against that reduced capacity at every
-setting tried (r09 to r15), with no edge short of its real tracks; detailed
-routing then ends with no violation. The routing stage therefore stops only
-on an edge short of tracks, and lists the rest. The deck's DRC runs on a
-random fifth of the die's windows (149 of 744), so the rest of the die was
-not checked by it.
+leaves overflow against that reduced capacity at the mouths of the macro pin
+channels and at the east edge's descriptor pins, with no edge short of its
+real tracks; detailed routing then ends with no violation. The routing stage
+therefore stops only on an edge short of tracks, and lists the rest. The
+deck's DRC runs on a random fifth of the die's windows, so the rest of the
+die was not checked by it.
+
+The gate-level runs hang on a netlist that is proved equal to the RTL, while
+the RTL passes every run. A run of the RTL with only the dispatcher replaced
+by its synthesized netlist hangs the same way, so the difference lies in the
+dispatcher, between the two simulations. Until it is found, the layout's
+function rests on the RTL runs and the equivalence proofs.
 
 The block is closed as one flat level. There is no hierarchy of hardened
 blocks, so flat timing across levels does not apply.
 
 ### RTL freeze
 
-The RTL is frozen from commit 17749b5, on the RTL of commit 90308bc. The
-outline that 56% starting utilization and 1.3:1 give, measured by
-`make outline-check` on the scan netlist and the macros, is fixed from now
-on:
+The RTL was frozen at commit 17749b5, on the RTL of commit 90308bc. The
+outline that 56% starting utilization and 1.3:1 gave, measured by
+`make outline-check` on the scan netlist and the macros, is fixed, and the
+floorplan takes it as given:
 
 | | Width (um) | Height (um) | Area (um2) |
 | --- | --- | --- | --- |
@@ -70,7 +78,8 @@ on:
 | Core | 300.672 | 231.120 | 69,491.3 |
 
 Later RTL changes need a reason from a report, a review or a failing test,
-named in their commit message.
+named in their commit message. The dispatcher's linked lists (commit
+c9e0b72) name design review items R11 to R14 and D1 to D7.
 
 ## Layout of the repository
 
@@ -81,7 +90,7 @@ named in their commit message.
 | `tb/` | self-checking testbench (`wseg_tb`) written from the interface specification |
 | `model/` | Python reference model of the interface specification |
 | `murphi/` | Murphi models of message ordering and the context pipeline |
-| `constraints/` | SDC for the `func` and `shift` modes |
+| `constraints/` | SDC for the `func` and `shift` modes, the layout's functional constraints with `scan_en` free, and the dispatcher synthesized alone |
 | `flow/` | layout scripts (OpenROAD commands) and their make rules |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
@@ -108,7 +117,9 @@ views, the flow report check against
 tree, SLVT share, outline, manufacturing rules, timing models against flat
 timing), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, and the
-early sign-off on the placed DEF. It took 20 minutes (1,173 s) from a fresh clone with an empty HOME on 15 cores, at commit 76b5db5.
+early sign-off on the placed DEF. It took 29 minutes (1,758 s) from a fresh
+clone with an empty HOME on 15 cores, at commit 681bee8, while the whole
+sign-off ran beside it.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
@@ -118,11 +129,13 @@ from a clean checkout; the whole sign-off is not part of CI. Other targets:
 | `make synth` | synthesis into `build/syn` |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make layout` | floorplan to routed database, ECO stage, GDS, pictures and hand-off views into `build/pnr` |
-| `make layout-checks` | clock tree, SLVT share, outline and manufacturing rules on the layout, and the timing models against flat timing (`make views-check`) |
+| `make layout-checks` | clock tree, SLVT share, outline and manufacturing rules (with the rule report, `wseg_rules.rpt` among the views) on the layout, and the timing models against flat timing (`make views-check`) |
+| `make layout-checks-bad` | each layout check on a bad copy of its input, where it must fail |
+| `make -f tools/synth.mk synth-dispatch` | the dispatcher alone at SS, into `build/syn-dispatch` |
 | `make scan-shift` | shift a pattern through every scan chain of the routed netlist |
 | `make xcheck`, `make xcheck-gates` | four-state run of the RTL and of the routed netlist through both resets |
 | `make equivalence-layout` | equivalence of the routed netlist with the RTL, scan held off |
-| `make signoff` | the whole sign-off and every own check, into `build/signoff` |
+| `make signoff` | the whole sign-off (four cores) and every own check, into `build/signoff`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make early` | early sign-off on the placed DEF |
 | `make refcheck` | the testbench against the reference model on `tests/cases` |
 | `make model` | Murphi models, outside CI (needs Debian's `rumur`) |
