@@ -273,13 +273,17 @@ module wseg_dispatch
 
   assign refill_ready = list_valid_q & lane_room & ~refill;
 
+  // The lane number wraps as an unsigned count. A size cast of a signed sum
+  // stays signed, and lanes 4 to 7 then read as negative indexes.
   always_comb begin
+    logic [LANE_BITS-1:0] lane;
     refill_choice = '0;
     refill_found = 1'b0;
     for (int step = 1; step <= LANES; step++) begin
-      if (!refill_found && refill_ready[LANE_BITS'(int'(refill_turn_q) + step)]) begin
+      lane = refill_turn_q + LANE_BITS'(unsigned'(step));
+      if (!refill_found && refill_ready[lane]) begin
         refill_found = 1'b1;
-        refill_choice = LANE_BITS'(int'(refill_turn_q) + step);
+        refill_choice = lane;
       end
     end
   end
