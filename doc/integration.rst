@@ -177,10 +177,10 @@ both clocks at 10 ns.
 What was not checked
 --------------------
 
-* The gate-level runs of the sign-off hang in eight of twelve runs on the
-  synthesized and the routed netlist of r17, although the routed netlist is
-  proved equal to the RTL and the RTL passes every run. The cause is not yet
-  found, so power and IR drop of r17 have no figure.
+* The gate-level runs of the sign-off hung in eight of twelve runs on the
+  synthesized and the routed netlist of r17, so power and IR drop of r17
+  have no figure. The cause, a signed lane index in the dispatcher, is fixed
+  in the RTL, and the whole sign-off has not yet been run on the fix.
 * The deck's DRC runs on a sample of the die's windows, not on all of them.
 * The SRAMs have typical views only. Timing through them carries a 10%
   derate and is an estimate, and their power is the sign-off's estimate.

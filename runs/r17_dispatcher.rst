@@ -268,3 +268,20 @@ equivalence. ``make signoff`` took 183 minutes in all.
 
 The sign-off wrote its figures to ``runs/signoff.csv`` (``--record``), which
 the record check compares later runs with.
+
+Cause of the gate-level hang
+----------------------------
+
+After the sign-off, the dispatcher's synthesis log gave the lead: a warning
+that the read of ``refill_ready`` at ``wseg_dispatch.sv`` line 280 could pass
+the end of its vector, where "simulation gives x there, the netlist any
+value". The refill round robin indexed its lanes with
+``LANE_BITS'(int'(refill_turn_q) + step)``. A size cast keeps the sign of its
+operand, so lanes 4 to 7 came out as negative indexes, which synthesis read
+as no lane, while the simulator took the cast as unsigned. The RTL therefore
+refilled every lane in simulation, and the netlists never refilled lanes 4 to
+7 from their lists. Commit 529a7b4 keeps the lane number an unsigned 3-bit
+count. With it, the run of the RTL with only the dispatcher replaced by its
+synthesized netlist passes the shared case with all 325 outputs, where it
+had hung after 309, and the warning is gone. The whole sign-off has not yet
+been run on the fix.

@@ -16,8 +16,9 @@ to GDS inside the outline fixed at freeze with no router violation, and
 `make layout` builds the hand-off views, which the Wainwright-SEG
 integration notes describe. The whole sign-off of r17, from a clean checkout,
 ended SIGNOFF FAIL: 24 checks pass, and the gate-level runs fail, with power and IR drop, which take their activity from a gate-level run (all three now listed in `signoff/pending`). The figures come from run r17 (layout of the flow
-of commit 63ee504, which later commits rebuild unchanged; the testbench
-gained one phase after it) and its whole sign-off. Runs are listed in
+of commit 63ee504) and its whole sign-off. Later commits add a testbench
+phase and fix the dispatcher's refill index (529a7b4), so the layout built
+from the current RTL differs from r17's and has been through CI only. Runs are listed in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
@@ -41,7 +42,7 @@ gained one phase after it) and its whole sign-off. Runs are listed in
 | Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | rule report: 0 shapes on the 1,584 reserved tracks in the database, the GDS and the abstract; 99.1% of trunk wire on M6 and M7, the rest within 0.5 um of a pin; 23,310 instances with six or more signal pins, all padded | r17, `make rule-check` |
 | Scan chains | 17, every flip-flop | 17 chains, 27,386 flip-flops, shift test passes on every chain | r17, `make scan-shift` |
 | Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0 in 78 s (own check), with the RTL allowed to power up in whatever state serves; the sign-off's own register comparison passes, with 47 of 86,082 points of the dispatcher's port heads resting on 20,000 random cycles | r17, `make equivalence-layout` |
-| Gate-level runs | the bench passes on both netlists | 8 of 24 items pass; eight runs hang on both netlists (listed) | sign-off `gatesim` (r17) |
+| Gate-level runs | the bench passes on both netlists | 8 of 24 items pass on r17; eight runs hang on both netlists, cause fixed at 529a7b4, not yet signed off (listed) | sign-off `gatesim` (r17) |
 | Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all built; the timing models' slack at every port within 3.7 ps of flat timing at SS and 0.3 ps at FF | r17, `make views-check` |
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (the survivor on table entry 182 is caught by the testbench after r17's run) | sign-off `mutants` |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` |
@@ -56,11 +57,13 @@ therefore stops only on an edge short of tracks, and lists the rest. The
 deck's DRC runs on a random fifth of the die's windows, so the rest of the
 die was not checked by it.
 
-The gate-level runs hang on a netlist that is proved equal to the RTL, while
-the RTL passes every run. A run of the RTL with only the dispatcher replaced
-by its synthesized netlist hangs the same way, so the difference lies in the
-dispatcher, between the two simulations. Until it is found, the layout's
-function rests on the RTL runs and the equivalence proofs.
+The gate-level runs of r17 hung on a netlist that is proved equal to the RTL
+(with the RTL free to power up in any state), while the RTL passed every
+run. The cause was found after the sign-off: the dispatcher's refill round
+robin indexed lanes 4 to 7 through a size cast of a signed sum, which the
+simulator read as unsigned and synthesis, as the language defines it, as
+negative. Commit 529a7b4 keeps the lane number unsigned. The whole sign-off
+has not been run on it yet, so gatesim, power and IR stay listed.
 
 The block is closed as one flat level. There is no hierarchy of hardened
 blocks, so flat timing across levels does not apply.
