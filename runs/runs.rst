@@ -183,3 +183,14 @@ decided something is beside this file.
      - 47 before the tree, 45 after; none short of tracks
      - 0 router
      - 20,782
+   * - r18
+     - 529a7b4
+     - whole flow in CI from a fresh clone (refill index fixed); no whole
+       sign-off yet
+     - +34.5 routed, extracted
+     - 0
+     - +7.4 routed (FF), extracted
+     - 55 before the tree, 47 after; none short of tracks
+     - 0 router
+     - 20,668 (96,876 synthesized instances, 6,188 hold cells)
+

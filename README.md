@@ -120,9 +120,10 @@ views, the flow report check against
 tree, SLVT share, outline, manufacturing rules, timing models against flat
 timing), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, and the
-early sign-off on the placed DEF. It took 29 minutes (1,758 s) from a fresh
-clone with an empty HOME on 15 cores, at commit 681bee8, while the whole
-sign-off ran beside it.
+early sign-off on the placed DEF. It took 28 minutes (1,671 s) from a fresh
+clone with an empty HOME on 15 cores, at commit 529a7b4; later commits change
+only documents, records and the pending list. The twelve bench runs took
+41 s there, over the plan's 40 s (listed).
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
