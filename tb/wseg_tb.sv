@@ -1175,6 +1175,7 @@ module wseg_tb;
   int        traffic_qps [$];
   int        traffic_min_bytes = 4096;
   int        traffic_max_bytes = 16384;
+  int        traffic_max_segments = 60;
   int        traffic_min_sges = 1;
   int        traffic_max_sges = 8;
   int        traffic_write_percent = 40;
@@ -1220,10 +1221,10 @@ module wseg_tb;
     endcase
   endfunction
 
-  // Keep a random message within about 60 segments of its QP's MULPDU.
+  // Keep a random message within about traffic_max_segments segments at its QP's MULPDU.
   function automatic longint segment_budget(int qp);
-    if (!qp_mulpdu.exists(qp) || qp_mulpdu[qp] < 64) return 60 * 46;
-    return 60 * longint'(qp_mulpdu[qp] - 18);
+    if (!qp_mulpdu.exists(qp) || qp_mulpdu[qp] < 64) return traffic_max_segments * 46;
+    return traffic_max_segments * longint'(qp_mulpdu[qp] - 18);
   endfunction
 
   function automatic void generate_one();
@@ -2479,6 +2480,9 @@ module wseg_tb;
     traffic_max_bytes = 3000;
     traffic_min_sges = 1;
     traffic_max_sges = 8;
+    // Cap messages at 8 segments, since QP 2 at MULPDU 64 fills the WQE store
+    // and at 60 segments its backlog took some 50,000 cycles to drain.
+    traffic_max_segments = 8;
     traffic_error_percent = 30;
     traffic_zero_percent = 10;
     traffic_rr_percent = 20;
@@ -2916,6 +2920,11 @@ module wseg_tb;
     traffic_max_bytes = 6000;
     traffic_rr_percent = 15;
     traffic_rr_max_bytes = 6000;
+
+    // Cap messages at 8 segments. QP 3 at MULPDU 64 still keeps the WQE store
+    // full through the sweep below, and at 60 segments its backlog took some
+    // 60,000 cycles to drain.
+    traffic_max_segments = 8;
 
     phase("ring reset in mid-traffic, idle and during a context read");
     set_ready_all(1, 80);
