@@ -194,3 +194,34 @@ decided something is beside this file.
      - 0 router
      - 20,668 (96,876 synthesized instances, 6,188 hold cells)
 
+   * - r19
+     - dc9da06
+     - whole sign-off from a clean checkout on r18's layout (same final
+       DEF), stopped after 117 minutes for r20; power, IR drop and 79 of 79
+       ended gate-level runs passed
+     - +34.5 routed, extracted
+     - 0
+     - +7.4 routed (FF), extracted
+     - 55 before the tree, 47 after; none short of tracks
+     - 0 router
+     - 20,668
+   * - r19t
+     - dc9da06
+     - trial: second and fifth macro channels 2 um wider, through the ECO
+       stage; not adopted
+     - +28.4 routed, extracted
+     -
+     - +7.4 routed (FF), extracted
+     - 41 after the tree
+     - 0 router
+     -
+   * - r20
+     - e995d5c
+     - whole sign-off from a clean checkout (same final DEF as r18), with
+       ``--record``: SIGNOFF PASS
+     - +34.5 routed, extracted; +42.9 by the sign-off
+     - 0
+     - +7.4 routed (FF), extracted; +7.3 by the sign-off
+     - 55 before the tree, 47 after; none short of tracks
+     - 0 router
+     - 20,668 (20,371.1 by the sign-off)
