@@ -63,33 +63,32 @@ west and east edges and on M5 along the north edge:
 
 The supply pins are the block's M8 and M9 straps (``VDD`` and ``VSS``,
 1.6 um wide at a 10.8 um pitch). Connect the top's grid to them from M9 or
-above. The static IR drop inside the block was 1.29% at the workload's power
-on r16, so the top's own drop must stay within the rest of the 3% budget.
-The sign-off of r17 gave no drop figure, because the workload's gate-level
-run, which gives the activity, hangs there (see What was not checked).
+above. The static IR drop inside the block was 1.31% on VSS and 1.29% on VDD
+at the workload's power (140.3 mW at TT) on r20, fed from the block's M9 pins,
+so the top's own drop must stay within the remaining 1.69% of the 3% budget.
 
 Manufacturing rules
 -------------------
 
 The rule report (``wseg_rules.rpt``) is built from the routed database, the
 GDS and the abstract, and fails if any figure is not as the rules require.
-On r17 it reads:
+On r20 it reads:
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - r17
+     - r20
    * - Every third M7 track, from the die's west edge, reserved
      - 1,584 of 4,752 tracks reserved (the first at x = 0.016 um, 0.064 um
        pitch), with 0 block shapes on them in the database, the GDS and
        the abstract
    * - Clock trunks on M6 and M7 only
-     - 603 trunk nets, 10,131.6 um on M6 and 14,368.9 um on M7. The 221 um
-       below M6 lie within 0.5 um of a cell pin, where the via stack meets
-       the pin, and no trunk shape below M6 reaches further.
+     - 429 trunk nets, 8,845.4 um on M6 and 12,390.7 um on M7 (99.25%).
+       The 161.5 um below M6 lie within 0.5 um of a cell pin, where the via
+       stack meets the pin, and no trunk shape below M6 reaches further.
    * - One site of padding each side of a cell with six or more signal pins
-     - 23,310 such instances, all padded
+     - 22,891 such instances, all padded
 
 Timing
 ------
@@ -111,23 +110,23 @@ were 31 ps more pessimistic than flat timing at SS.
 
 ``make views-check`` times the routed layout flat and then each model in a
 wrapper, with every port at zero delay on its own clock, and compares the
-worst slack through each port. On r17 the models came within 3.7 ps of flat
-timing at SS (setup) and 0.3 ps at FF (hold) on all 1,885 timed ports. The
+worst slack through each port. On r20 the models came within 0.67 ps of
+flat timing at SS (setup) and 0.30 ps at FF (hold) on all 1,885 timed ports. The
 other 84 ports are the constant outputs and unread inputs that the
 interface reserves.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock insertion delay, run r17
+   * - Clock insertion delay, run r20
      - SS
      - FF
    * - ``core_clk``, mean (range)
-     - 303 ps (280 to 321)
-     - 198 ps (186 to 211)
+     - 290 ps (264 to 316)
+     - 192 ps (179 to 211)
    * - ``ring_clk``, mean (range)
-     - 161 ps (156 to 163)
-     - 105 ps (102 to 106)
+     - 164 ps (158 to 169)
+     - 111 ps (108 to 114)
 
 The port budgets of the specification count from the mean clock arrival at
 the registers, so the written constraints give each port delay with a
@@ -167,7 +166,7 @@ Test
 
 The netlist has 17 scan chains of SDFH flip-flops: 16 of 1,701 flip-flops
 each on ``core_clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one of
-170 on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``), in r17. ASAP7's
+170 on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``), in r20. ASAP7's
 scan flip-flop has only an inverted output, so a chain inverts its data once
 for every flip-flop on it.
 ``scan_en`` reaches every chain and every clock gate's test enable through its
@@ -177,11 +176,12 @@ both clocks at 10 ns.
 What was not checked
 --------------------
 
-* The gate-level runs of the sign-off hung in eight of twelve runs on the
-  synthesized and the routed netlist of r17, so power and IR drop of r17
-  have no figure. The cause, a signed lane index in the dispatcher, is fixed
-  in the RTL, and the whole sign-off has not yet been run on the fix.
 * The deck's DRC runs on a sample of the die's windows, not on all of them.
 * The SRAMs have typical views only. Timing through them carries a 10%
   derate and is an estimate, and their power is the sign-off's estimate.
 * The timing models have not been read by a top design.
+* Power takes its activity from a gate-level run without cell delays, so
+  glitch power is left out.
+* The sign-off's comparison of the routed netlist with the RTL rests on
+  20,000 random cycles, not a proof, for 28 of its 86,082 compare points (the
+  dispatcher's port heads).

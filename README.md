@@ -7,63 +7,62 @@ segment to one of two TCP transmit engines, with one 64-bit completion per
 message. It is closed as one flat level on ASAP7 at 1.175 GHz, with 22 SRAM
 macros and about 96,000 instances after synthesis at eight lanes.
 
-<img src="runs/wseg_final.png" alt="Routed layout (r17): macro rows north and south, logic band and lanes" width="480">
+<img src="runs/wseg_final.png" alt="Routed layout (r20): macro rows north and south, logic band and lanes" width="480">
 
-**Status: not signed off.** Since r17 the dispatcher keeps each port's order
-in linked lists over all 384 slots, so the stores reach the capacity that the
-requirements give them (design review items R11 to R14). The design is routed
-to GDS inside the outline fixed at freeze with no router violation, and
-`make layout` builds the hand-off views, which the Wainwright-SEG
-integration notes describe. The whole sign-off of r17, from a clean checkout,
-ended SIGNOFF FAIL: 24 checks pass, and the gate-level runs fail, with power and IR drop, which take their activity from a gate-level run (all three now listed in `signoff/pending`). The figures come from run r17 (layout of the flow
-of commit 63ee504) and its whole sign-off. Later commits add a testbench
-phase and fix the dispatcher's refill index (529a7b4), so the layout built
-from the current RTL differs from r17's and has been through CI only. Runs are listed in
+**Status: signed off at commit e995d5c, release 1.0 not yet run.** The whole
+sign-off of r20, from a clean checkout, ended SIGNOFF PASS at both corners in
+both modes, and every own check of the layout passed after it. Since r17 the
+dispatcher keeps each port's order in linked lists over all 384 slots, so the
+stores reach the capacity that the requirements give them (design review
+items R11 to R14). The design is routed to GDS inside the outline fixed at
+freeze with no router violation, and `make layout` builds the hand-off views
+that the Wainwright-SEG integration notes describe. One item of the flow
+stays open: global routing leaves overflow against its routing reserve
+(listed in `signoff/pending`). The release run (`signoff run --release` on
+the same layout) has not been made. The figures below come from run r20
+(record in `runs/r20_signoff.rst`), and the runs are listed in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +24.3 ps by the sign-off; +21.0 ps by the flow's timer | sign-off `slack`, r17 final report |
-| Hold at FF | no violation | hold slack +7.0 ps by the sign-off; +6.7 ps by the flow's timer | sign-off `slack`, r17 final report |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +42.9 ps by the sign-off; +34.5 ps by the flow's timer | sign-off `slack`, r20 final report |
+| Hold at FF | no violation | hold slack +7.3 ps by the sign-off; +7.4 ps by the flow's timer | sign-off `slack`, r20 final report |
 | Latency, accepted request to first descriptor | at most 16 cycles | 13 cycles | bench `latency` |
 | Lane throughput on the workload | at least 95% | 99.98% (999.8 descriptors per 1,000 cycles, 8 lanes) | bench `workload` |
 | Stores' capacity | 256 work requests, 128 read responses | reached: a stalled port's messages fill each store, and only a full store holds the inputs low | bench `long_message`, `reset_core` |
-| Instances | about 76,000 | 96,459 after synthesis (the dispatcher's lists add about 26,000); 96,080 logic cells; 120,035 placed cells routed, fillers and taps aside | synthesis report, sign-off `size` |
-| SLVT share | at most 25% | 6.7% after synthesis, 7.2% routed | r17 |
-| SRAM macros | 22 | 22 | r17 |
-| Outline | fixed at freeze: die 304.128 x 235.440 um | the same; starting utilization 62.5% (55.8% before the lists) | r17, `make outline-check` |
-| Clock skew, SRAM clock pins included | at most 60 ps | 40.9 ps at SS, 25.6 ps at FF (core_clk); 36.5 ps by the sign-off | r17 `make clock-check`, sign-off `clocks` |
-| Clock-pin slew | at most 60 ps | 34.9 ps at SS; 25.2 ps by the sign-off | r17 `make clock-check`, sign-off `clocks` |
-| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 47 tracks before the tree and 45 after it over the routing reserve (listed) | r17 |
-| Router violations | none | 0 | r17 |
-| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r17) |
-| Static IR drop | at most 3% per rail | not measured (listed): the workload run on the routed netlist hangs; 1.29% at r16, static, SRAM power estimated | sign-off `ir` (r17) |
-| Power at the workload | no limit given | not measured (listed): as for IR drop; 135.2 mW at r16, SRAM power estimated | sign-off `power` (r17) |
-| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | rule report: 0 shapes on the 1,584 reserved tracks in the database, the GDS and the abstract; 99.1% of trunk wire on M6 and M7, the rest within 0.5 um of a pin; 23,310 instances with six or more signal pins, all padded | r17, `make rule-check` |
-| Scan chains | 17, every flip-flop | 17 chains, 27,386 flip-flops, shift test passes on every chain | r17, `make scan-shift` |
-| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0 in 78 s (own check), with the RTL allowed to power up in whatever state serves; the sign-off's own register comparison passes, with 47 of 86,082 points of the dispatcher's port heads resting on 20,000 random cycles | r17, `make equivalence-layout` |
-| Gate-level runs | the bench passes on both netlists | 8 of 24 items pass on r17; eight runs hang on both netlists, cause fixed at 529a7b4, not yet signed off (listed) | sign-off `gatesim` (r17) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all built; the timing models' slack at every port within 3.7 ps of flat timing at SS and 0.3 ps at FF | r17, `make views-check` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 27 of 30, 18 of 20 (the survivor on table entry 182 is caught by the testbench after r17's run) | sign-off `mutants` |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` |
-| Sign-off | SIGNOFF PASS at both corners | SIGNOFF FAIL: gatesim, power, ir (listed) | sign-off, r17 |
+| Instances | about 76,000 | 96,854 after synthesis (the dispatcher's lists add about 26,000); 96,430 logic cells; 119,150 placed cells routed, fillers and taps aside | synthesis report, sign-off `size` (r20) |
+| SLVT share | at most 25% | 7.0% after synthesis, 7.4% routed | r20 |
+| SRAM macros | 22 | 22 | r20 |
+| Outline | fixed at freeze: die 304.128 x 235.440 um | the same; starting utilization 62.6%, 66.6% routed | r20, `make outline-check`, sign-off |
+| Clock skew, SRAM clock pins included | at most 60 ps | 51.3 ps at SS, 31.9 ps at FF (core_clk); 51.0 ps by the sign-off | r20 `make clock-check`, sign-off `clocks` |
+| Clock-pin slew | at most 60 ps | 35.7 ps at SS; 25.6 ps by the sign-off | r20 `make clock-check`, sign-off `clocks` |
+| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 55 tracks before the tree and 47 after it over the routing reserve (listed) | r20 |
+| Router violations | none | 0 | r20, sign-off `routing` |
+| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r20) |
+| Static IR drop | at most 3% per rail | 1.31% (VSS), 1.29% (VDD), static, SRAM power estimated | sign-off `ir` (r20) |
+| Power at the workload | no limit given | 140.3 mW at TT, 105.9 mW of it in the SRAMs (estimated) | sign-off `power` (r20) |
+| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | rule report: 0 shapes on the 1,584 reserved tracks in the database, the GDS and the abstract; 99.25% of trunk wire on M6 and M7, the rest within 0.5 um of a pin; 22,891 instances with six or more signal pins, all padded | r20, `make rule-check` |
+| Scan chains | 17, every flip-flop | 17 chains, 27,386 flip-flops, shift test passes on every chain | r20, `make scan-shift` |
+| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0 in 82 s (own check), with the RTL allowed to power up in whatever state serves; the sign-off's own register comparison passes, with 28 of 86,082 points of the dispatcher's port heads resting on 20,000 random cycles | r20, `make equivalence-layout` |
+| Gate-level runs | the bench passes on both netlists | 24 of 24 items: every run passes on the synthesized and the routed netlist from four starts | sign-off `gatesim` (r20) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all built; the timing models' slack at every port within 0.67 ps of flat timing at SS and 0.30 ps at FF | r20, `make views-check` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r20) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r20) |
+| Bench time | twelve runs in at most 40 s | 28.6 s | sign-off `bench` (r20) |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS, 27 checks | sign-off, r20 |
 
-Every miss above is listed in `signoff/pending` with its figure. The global
-router keeps a quarter of each layer's tracks for detailed routing, and
-leaves overflow against that reduced capacity at the mouths of the macro pin
-channels and at the east edge's descriptor pins, with no edge short of its
-real tracks; detailed routing then ends with no violation. The routing stage
-therefore stops only on an edge short of tracks, and lists the rest. The
-deck's DRC runs on a random fifth of the die's windows, so the rest of the
-die was not checked by it.
+The global router keeps a quarter of each layer's tracks for detailed
+routing, and leaves overflow against that reduced capacity at the mouths of
+the macro pin channels and at the east edge's descriptor pins, with no edge
+short of its real tracks. Detailed routing then ends with no violation. The
+routing stage therefore stops only on an edge short of tracks, and lists the
+rest. Widening two more macro channels left 41 tracks and cost 6 ps of setup
+(r19t). The deck's DRC runs on a random fifth of the die's windows, so the
+rest of the die was not checked by it.
 
-The gate-level runs of r17 hung on a netlist that is proved equal to the RTL
-(with the RTL free to power up in any state), while the RTL passed every
-run. The cause was found after the sign-off: the dispatcher's refill round
-robin indexed lanes 4 to 7 through a size cast of a signed sum, which the
-simulator read as unsigned and synthesis, as the language defines it, as
-negative. Commit 529a7b4 keeps the lane number unsigned. The whole sign-off
-has not been run on it yet, so gatesim, power and IR stay listed.
+The four mutants that survive are a WQE bank write after the entry's only
+read, two clock-gate enables whose change is to power only, and the
+crossbar's priority between QPs, which the specification leaves free.
 
 The block is closed as one flat level. There is no hierarchy of hardened
 blocks, so flat timing across levels does not apply.
@@ -120,10 +119,10 @@ views, the flow report check against
 tree, SLVT share, outline, manufacturing rules, timing models against flat
 timing), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, and the
-early sign-off on the placed DEF. It took 28 minutes (1,671 s) from a fresh
-clone with an empty HOME on 15 cores, at commit 529a7b4; later commits change
-only documents, records and the pending list. The twelve bench runs took
-41 s there, over the plan's 40 s (listed).
+early sign-off on the placed DEF. It took 31 minutes (1,880 s) from a fresh
+clone with an empty HOME on 15 cores at commit e995d5c, with a whole
+sign-off running beside it; later commits change only documents and records.
+The twelve bench runs took 30.6 s there.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
