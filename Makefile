@@ -17,7 +17,7 @@ include murphi/model.mk
 include tools/sim.mk
 include flow/checks.mk
 
-.PHONY: help ci bench unit-tests layout flow-check place-check early own-checks signoff
+.PHONY: help ci bench unit-tests layout flow-check place-check early own-checks signoff release
 
 help:
 	@echo "make ci          what CI runs: bench and mutants, model tests, layout, flow, floorplan and early checks"
@@ -29,6 +29,7 @@ help:
 	@echo "make layout-checks clock skew and slew, SLVT share, outline and manufacturing rules on the layout"
 	@echo "make equivalence-layout equivalence of the layout's netlist with the RTL"
 	@echo "make signoff     the whole sign-off and every own check on the layout, from a clean checkout"
+	@echo "make release     the sign-off with the release bars, once runs/signoff.csv holds the same layout's record"
 	@echo "make refcheck    testbench against the reference model on tests/cases"
 	@echo "make model       Murphi models of ordering and the context pipeline (outside CI)"
 	@echo "make scan-shift  shift a pattern through every scan chain of the layout's netlist"
@@ -73,6 +74,12 @@ signoff: layout
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# Release run
+# It compares its figures with runs/signoff.csv, so the record of a whole
+# sign-off of the same layout must be committed first.
+release: layout
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-release
 
 ci:
 	@echo "ci: bench, coverage and mutants"

@@ -139,6 +139,7 @@ from a clean checkout; the whole sign-off is not part of CI. Other targets:
 | `make xcheck`, `make xcheck-gates` | four-state run of the RTL and of the routed netlist through both resets |
 | `make equivalence-layout` | equivalence of the routed netlist with the RTL, scan held off |
 | `make signoff` | the whole sign-off (four cores) and every own check, into `build/signoff`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make release` | the sign-off with the release bars, into `build/signoff-release`; it compares its figures with `runs/signoff.csv`, so that record must come from a whole sign-off of the same layout |
 | `make early` | early sign-off on the placed DEF |
 | `make refcheck` | the testbench against the reference model on `tests/cases` |
 | `make model` | Murphi models, outside CI (needs Debian's `rumur`) |
