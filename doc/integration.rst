@@ -6,6 +6,12 @@ ASAP7 at 1.175 GHz. You place it in the NIC top as a macro and time it with
 its Liberty models. ``make layout`` builds every view below into
 ``build/pnr/views`` from a clean checkout.
 
+These notes describe release 1.0, commit 4765c1e. Its release run (r21)
+built the layout from a clean checkout and ended SIGNOFF PASS with the
+release bars. The layout is the same file as that of the whole sign-off r20,
+and every figure below that names r20 was measured again in r21 with the
+same value.
+
 Views
 -----
 

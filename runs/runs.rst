@@ -225,3 +225,14 @@ decided something is beside this file.
      - 55 before the tree, 47 after; none short of tracks
      - 0 router
      - 20,668 (20,371.1 by the sign-off)
+   * - r21
+     - 4765c1e
+     - release run from a clean checkout (``make release``, same final
+       DEF as r20): SIGNOFF PASS with the release bars, record equal to
+       r20's; release 1.0
+     - +34.5 routed, extracted; +42.9 by the sign-off
+     - 0
+     - +7.4 routed (FF), extracted; +7.3 by the sign-off
+     - 55 before the tree, 47 after; none short of tracks
+     - 0 router
+     - 20,668 (20,371.1 by the sign-off)

@@ -7,49 +7,54 @@ segment to one of two TCP transmit engines, with one 64-bit completion per
 message. It is closed as one flat level on ASAP7 at 1.175 GHz, with 22 SRAM
 macros and about 96,000 instances after synthesis at eight lanes.
 
-<img src="runs/wseg_final.png" alt="Routed layout (r20): macro rows north and south, logic band and lanes" width="480">
+<img src="runs/wseg_final.png" alt="Routed layout (r20, the same layout as release r21): macro rows north and south, logic band and lanes" width="480">
 
-**Status: signed off at commit e995d5c, release 1.0 not yet run.** The whole
-sign-off of r20, from a clean checkout, ended SIGNOFF PASS at both corners in
-both modes, and every own check of the layout passed after it. Since r17 the
-dispatcher keeps each port's order in linked lists over all 384 slots, so the
-stores reach the capacity that the requirements give them (design review
-items R11 to R14). The design is routed to GDS inside the outline fixed at
-freeze with no router violation, and `make layout` builds the hand-off views
-that the Wainwright-SEG integration notes describe. One item of the flow
-stays open: global routing leaves overflow against its routing reserve
-(listed in `signoff/pending`). The release run (`signoff run --release` on
-the same layout) has not been made. The figures below come from run r20
-(record in `runs/r20_signoff.rst`), and the runs are listed in
-`runs/runs.rst`.
+**Status: release 1.0 is commit 4765c1e, signed off.** Its release run r21
+(`make release`: the layout built from a clean checkout of that commit, then
+`signoff run signoff/wseg.toml --release` on it) ended SIGNOFF PASS with the
+release bars, 28 checks passing, and every own check of the layout passed in
+the same checkout (record in `runs/r21_release.rst`). The layout is the same
+file as that of the whole sign-off r20 (`make signoff`, SIGNOFF PASS, record
+in `runs/r20_signoff.rst`), whose figures `runs/signoff.csv` holds, and the
+release run measured every recorded figure equal to them.
+
+Closed: timing at both corners in both modes, clocks, the stores' capacity
+(design review items R11 to R14; since r17 the dispatcher keeps each port's
+order in linked lists over all 384 slots), routing to GDS inside the outline
+fixed at freeze with no router violation, the manufacturability rules, and
+the hand-off views that `make layout` builds and the Wainwright-SEG
+integration notes describe. Open: global routing leaves overflow against its
+routing reserve, with no edge short of its tracks (the project's own row in
+`signoff/pending`). The figures below come from the release run r21; the runs
+are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +42.9 ps by the sign-off; +34.5 ps by the flow's timer | sign-off `slack`, r20 final report |
-| Hold at FF | no violation | hold slack +7.3 ps by the sign-off; +7.4 ps by the flow's timer | sign-off `slack`, r20 final report |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +42.9 ps by the sign-off; +34.5 ps by the flow's timer | sign-off `slack`, r21 final report |
+| Hold at FF | no violation | hold slack +7.3 ps by the sign-off; +7.4 ps by the flow's timer | sign-off `slack`, r21 final report |
 | Latency, accepted request to first descriptor | at most 16 cycles | 13 cycles | bench `latency` |
 | Lane throughput on the workload | at least 95% | 99.98% (999.8 descriptors per 1,000 cycles, 8 lanes) | bench `workload` |
 | Stores' capacity | 256 work requests, 128 read responses | reached: a stalled port's messages fill each store, and only a full store holds the inputs low | bench `long_message`, `reset_core` |
-| Instances | about 76,000 | 96,854 after synthesis (the dispatcher's lists add about 26,000); 96,430 logic cells; 119,150 placed cells routed, fillers and taps aside | synthesis report, sign-off `size` (r20) |
-| SLVT share | at most 25% | 7.0% after synthesis, 7.4% routed | r20 |
-| SRAM macros | 22 | 22 | r20 |
-| Outline | fixed at freeze: die 304.128 x 235.440 um | the same; starting utilization 62.6%, 66.6% routed | r20, `make outline-check`, sign-off |
-| Clock skew, SRAM clock pins included | at most 60 ps | 51.3 ps at SS, 31.9 ps at FF (core_clk); 51.0 ps by the sign-off | r20 `make clock-check`, sign-off `clocks` |
-| Clock-pin slew | at most 60 ps | 35.7 ps at SS; 25.6 ps by the sign-off | r20 `make clock-check`, sign-off `clocks` |
-| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 55 tracks before the tree and 47 after it over the routing reserve (listed) | r20 |
-| Router violations | none | 0 | r20, sign-off `routing` |
-| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r20) |
-| Static IR drop | at most 3% per rail | 1.31% (VSS), 1.29% (VDD), static, SRAM power estimated | sign-off `ir` (r20) |
-| Power at the workload | no limit given | 140.3 mW at TT, 105.9 mW of it in the SRAMs (estimated) | sign-off `power` (r20) |
-| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | rule report: 0 shapes on the 1,584 reserved tracks in the database, the GDS and the abstract; 99.25% of trunk wire on M6 and M7, the rest within 0.5 um of a pin; 22,891 instances with six or more signal pins, all padded | r20, `make rule-check` |
-| Scan chains | 17, every flip-flop | 17 chains, 27,386 flip-flops, shift test passes on every chain | r20, `make scan-shift` |
-| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0 in 82 s (own check), with the RTL allowed to power up in whatever state serves; the sign-off's own register comparison passes, with 28 of 86,082 points of the dispatcher's port heads resting on 20,000 random cycles | r20, `make equivalence-layout` |
-| Gate-level runs | the bench passes on both netlists | 24 of 24 items: every run passes on the synthesized and the routed netlist from four starts | sign-off `gatesim` (r20) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all built; the timing models' slack at every port within 0.67 ps of flat timing at SS and 0.30 ps at FF | r20, `make views-check` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r20) |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r20) |
-| Bench time | twelve runs in at most 40 s | 28.6 s | sign-off `bench` (r20) |
-| Sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS, 27 checks | sign-off, r20 |
+| Instances | about 76,000 | 96,854 after synthesis (the dispatcher's lists add about 26,000); 96,430 logic cells; 119,150 placed cells routed, fillers and taps aside | synthesis report, sign-off `size` (r21) |
+| SLVT share | at most 25% | 7.0% after synthesis, 7.4% routed | r21 |
+| SRAM macros | 22 | 22 | r21 |
+| Outline | fixed at freeze: die 304.128 x 235.440 um | the same; starting utilization 62.6%, 66.6% routed | r21, `make outline-check`, sign-off |
+| Clock skew, SRAM clock pins included | at most 60 ps | 51.3 ps at SS, 31.9 ps at FF (core_clk); 51.0 ps by the sign-off | r21 `make clock-check`, sign-off `clocks` |
+| Clock-pin slew | at most 60 ps | 35.7 ps at SS; 25.6 ps by the sign-off | r21 `make clock-check`, sign-off `clocks` |
+| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 55 tracks before the tree and 47 after it over the routing reserve (listed) | r21 |
+| Router violations | none | 0 | r21, sign-off `routing` |
+| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r21) |
+| Static IR drop | at most 3% per rail | 1.31% (VSS), 1.29% (VDD), static, SRAM power estimated | sign-off `ir` (r21) |
+| Power at the workload | no limit given | 140.3 mW at TT, 105.9 mW of it in the SRAMs (estimated) | sign-off `power` (r21) |
+| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | rule report: 0 shapes on the 1,584 reserved tracks in the database, the GDS and the abstract; 99.25% of trunk wire on M6 and M7, the rest within 0.5 um of a pin; 22,891 instances with six or more signal pins, all padded | r21, `make rule-check` |
+| Scan chains | 17, every flip-flop | 17 chains, 27,386 flip-flops, shift test passes on every chain | r21, `make scan-shift` |
+| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0 in 65 s (own check), with the RTL allowed to power up in whatever state serves; the sign-off's own register comparison passes, with 28 of 86,082 points of the dispatcher's port heads resting on 20,000 random cycles | r21, `make equivalence-layout` |
+| Gate-level runs | the bench passes on both netlists | 24 of 24 items: every run passes on the synthesized and the routed netlist from four starts | sign-off `gatesim` (r21) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all built; the timing models' slack at every port within 0.67 ps of flat timing at SS and 0.30 ps at FF | r21, `make views-check` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r21) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r21) |
+| Bench time | twelve runs in at most 40 s | 33.7 s with the other checks running beside the bench (28.3 s in r20) | sign-off `bench` (r21) |
+| Sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS with the release bars, 28 checks | sign-off `--release`, r21 |
 
 The global router keeps a quarter of each layer's tracks for detailed
 routing, and leaves overflow against that reduced capacity at the mouths of
