@@ -124,10 +124,9 @@ views, the flow report check against
 tree, SLVT share, outline, manufacturing rules, timing models against flat
 timing), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, and the
-early sign-off on the placed DEF. It took 28 minutes (1,697 s) from a fresh
-clone with an empty HOME on 15 cores at commit d11b1b0, and 31 minutes at
-e995d5c with a whole sign-off running beside it, where the twelve bench runs
-took 30.6 s. Later commits add the release target and change documents.
+early sign-off on the placed DEF. It took 27 minutes (1,649 s) from a fresh
+clone with an empty HOME on 15 cores at commit 0825f40, which records the
+release run, and 28 minutes (1,697 s) at d11b1b0.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
