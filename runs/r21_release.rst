@@ -20,7 +20,7 @@ sign-off command about 142 of them::
     signoff 1.6d: wseg (block, asap7)
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    ...
     PASS  size         2 of 2 items passed, 76 s
     PASS  design       14 of 14 items passed, 95 s
     N/A   antenna      the kit has no antenna rules
@@ -54,9 +54,10 @@ sign-off command about 142 of them::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF PASS wseg: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The record check compared the 21 main figures with r20's record, and every
-one came out equal to it. The lock check had nothing to compare in this
-checkout; ``signoff lock`` in the working copy passes.
+The line of the lock check is left out above: it was not applicable, since
+the clean checkout has no locked originals beside it to compare with, and
+``signoff lock`` in the working copy passes. The record check compared the
+21 main figures with r20's record, and every one came out equal to it.
 
 Items of the report
 -------------------
