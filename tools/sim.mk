@@ -75,3 +75,13 @@ xcheck-gates: $(SIM_CELLS)
 	set -o pipefail; $(POPPY) -nospecify --top xcheck_tb tb/xcheck_tb.sv $(XCHECK_NETLIST) $(SIM_CELLS) $(SIM_MACROS) 2>&1 \
 	  | tee $(SIM_DIR)/xcheck-gates/sim.log
 	@grep -q '^xcheck: passed' $(SIM_DIR)/xcheck-gates/sim.log || { echo "xcheck-gates: no pass line in the log"; exit 1; }
+
+# Testbench at a given lane count, built for two-state runs as the sign-off
+# builds it
+BENCH_OPTIONS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY --binary --prefix Vbench --top-module wseg_tb -o bench \
+  --x-initial unique --x-assign unique -j $(SIM_THREADS)
+
+# $(call build_bench,FOLDER,LANES,INCLUDE_FOLDER,FILES) leaves FOLDER/obj/bench
+build_bench = mkdir -p $(1) && poppy verilate $(BENCH_OPTIONS) --Mdir $(1)/obj -GLANES=$(2) -I$(3) \
+  $(SIM_MACROS) $(SIM_CELLS) $(4) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
