@@ -494,8 +494,12 @@ Node behaviour
   beat for beat.
 - A request taken while the node is still busy with an earlier one is
   dropped.
-- A command beat that is not followed by a data beat in the next cycle is
-  ignored.
+- A command beat that is not followed by a data beat in the next cycle is a
+  lone beat. A lone request with ``hops`` equal to 0 is ignored: the node
+  sends no response and changes nothing. Any other lone beat is forwarded as
+  a lone beat, two ``ring_clk`` cycles after it entered, with ``hops``
+  decremented in a request and unchanged in a response. Each later node
+  treats it by the same rule, so a lone beat never starts an access.
 - A response copies the request's reserved bits [21:16]. It carries the
   written data for a write that was done, and 0 when refused or aborted.
 - When a forwarded frame and the node's own response are due at once, the
@@ -567,6 +571,17 @@ access is held or under way, the response has status 2 (aborted) and the
 access may or may not have taken effect. ``ID`` and ``STATUS`` are answered by
 the ring node itself, whatever the core does.
 
+A context access is committed on the ``core_clk`` edge at which the intake
+issues it into the context pipeline. The intake issues it only after every
+message accepted before the access reached the intake, so an access waits
+there while such a message waits for a WQE or read-request slot (a full
+store). A committed access takes effect even if the ring reset asserts
+before its response has left. The response's command beat is transferred on
+``ring_out`` at least four ``ring_clk`` edges after the access was committed.
+So if ``ring_rst_n`` is first sampled low on the edge just before the one
+that would transfer that beat, the access has taken effect and no response is
+sent. A refused access is answered without being issued and changes nothing.
+
 Resets
 ------
 
@@ -598,8 +613,10 @@ Ring reset
 
 - While it is low, ``ring_out_valid`` is low, ring beats are ignored, and a
   frame in progress is lost.
-- A context access that has reached the core is completed there, and its
-  response is not sent.
+- A context access that is committed (see Context) is completed in the core,
+  and its response is not sent. One that is not yet committed, in the node,
+  in the crossing or waiting in the intake, is dropped without effect and
+  without a response.
 - Let R0 be the first ``ring_clk`` edge that samples ``ring_rst_n`` high. A
   frame whose first beat is transferred at the next edge, or later, is taken.
 - The core keeps working. Contexts are not changed by the ring reset.
