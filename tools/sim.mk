@@ -80,8 +80,12 @@ xcheck-gates: $(SIM_CELLS)
 # builds it
 BENCH_OPTIONS = --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
   -Wno-TIMESCALEMOD -Wno-ZERODLY --binary --prefix Vbench --top-module wseg_tb -o bench \
-  --x-initial unique --x-assign unique -j $(SIM_THREADS)
+  --x-initial unique -j $(SIM_THREADS)
 
-# $(call build_bench,FOLDER,LANES,INCLUDE_FOLDER,FILES) leaves FOLDER/obj/bench
-build_bench = mkdir -p $(1) && poppy verilate $(BENCH_OPTIONS) --Mdir $(1)/obj -GLANES=$(2) -I$(3) \
-  $(SIM_MACROS) $(SIM_CELLS) $(4) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+# $(call build_bench,FOLDER,LANES,INCLUDE_FOLDER,FILES[,zero]) leaves FOLDER/obj/bench
+# With zero, an X that the design reads, such as a bit selected out of range,
+# reads as 0, as in the sign-off's build. Otherwise each such read takes a
+# random value, which the simulator drew as 1 for release 1.0's refill at three
+# lanes, where the sign-off's build reads 0.
+build_bench = mkdir -p $(1) && poppy verilate $(BENCH_OPTIONS) --x-assign $(if $(5),0,unique) --Mdir $(1)/obj \
+  -GLANES=$(2) -I$(3) $(SIM_MACROS) $(SIM_CELLS) $(4) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
