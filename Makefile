@@ -16,6 +16,7 @@ include model/refcheck.mk
 include murphi/model.mk
 include tools/sim.mk
 include flow/checks.mk
+include eco/eco.mk
 
 .PHONY: help ci bench unit-tests layout flow-check place-check early own-checks signoff release
 
@@ -35,6 +36,11 @@ help:
 	@echo "make scan-shift  shift a pattern through every scan chain of the layout's netlist"
 	@echo "make xcheck      four-state simulation of the RTL through both resets"
 	@echo "make xcheck-gates the same on the layout's netlist"
+	@echo "make eco-check   release 1.1 ECO: the patch applies, the refill run at 3 and 6 lanes, the proof at 8"
+	@echo "make eco-lanes   release 1.1 ECO: every testbench run at every lane count from 3 to 10"
+	@echo "make eco-layout  release 1.1 ECO: the proof, then the ECO database, GDS and views in build/eco/pnr"
+	@echo "make eco-signoff release 1.1 ECO: its whole sign-off and own checks, from a clean checkout"
+	@echo "make eco-release release 1.1 ECO: its sign-off with the release bars"
 
 # Testbench, coverage and mutants
 bench:
@@ -101,4 +107,6 @@ ci:
 	$(MAKE) equivalence-layout
 	@echo "ci: early sign-off on the placed design"
 	$(MAKE) early
+	@echo "ci: release 1.1 ECO, short checks"
+	$(MAKE) eco-check
 	@echo "ci: done"

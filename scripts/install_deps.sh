@@ -3,7 +3,7 @@
 set -euo pipefail
 
 # Debian packages that the checks use
-packages=(make python3 python3-yaml git)
+packages=(make patch python3 python3-yaml python3-numpy git fonts-dejavu-core)
 missing=()
 for package in "${packages[@]}"; do
   dpkg -s "$package" > /dev/null 2>&1 || missing+=("$package")
