@@ -6,9 +6,10 @@ requirements and the plan, and later by a second reading of the plan. Items
 R11 to R14 come from a review of the design after RTL freeze, and D1 to D7
 from a review of the specification of the dispatcher change that followed,
 by a reviewer who had no part in it and had the requirements, the plan and
-that specification. Each row gives a case that broke the design, how it was
-fixed and what covers it now. A finding whose cover has not yet run is
-marked as open.
+that specification. R15 to R17 come from a probe of release 1.0's RTL at the
+other lane counts that the interface allows and on the register ring's
+corners. Each row gives a case that broke the design, how it was fixed and
+what covers it now. A finding whose cover has not yet run is marked as open.
 
 .. list-table::
    :header-rows: 1
@@ -26,8 +27,8 @@ marked as open.
      - high
      - The obstruction covers only the wire's footprint (0.032 um on the track
        centre). M7 supply straps are 0.032 um wide on free tracks.
-     - Rule report on the routed database and GDS, and router DRC on a routed
-       run (open: no routed run yet)
+     - Rule check of the routed database, GDS and abstract, router DRC of
+       the final stage, and the sign-off's routing and DRC checks (r20, r21)
    * - R2
      - With the window read again every loop, 4 KiB one-SGE sends at MULPDU
        1,448 loaded bank 0 with four accesses per three descriptors, which
@@ -73,7 +74,7 @@ marked as open.
        so 8 of 22 macros reached no strap.
      - medium
      - Macros stay upright (R0 or mirrored about the vertical axis).
-     - Sign-off grid and macros checks (open: no whole sign-off yet)
+     - Sign-off grid and macros checks (r20, r21)
    * - R8
      - A two-stage reset synchronizer kept the ring node in reset for two
        more edges, so a frame beat then was lost.
@@ -231,3 +232,39 @@ marked as open.
      - low
      - The statement was corrected.
      - Document only
+   * - R15
+     - At ``LANES`` = 3, QP 7 enabled on port 0 at MULPDU 64, then eight
+       500-byte RDMA writes on QP 7 back to back with every ready high. Only
+       the first three messages left (30 descriptors, 3 completions), and the
+       rest never did. The dispatcher's refill round robin added its step in
+       ``LANE_BITS`` bits, so it wrapped at 4 and never reached lane 0 from
+       turn 0. ``LANES`` 5, 6 and 10 failed in simulation, 7 and 9 by
+       reading, and 4 and 8 passed.
+     - high
+     - The refill turn wraps at ``LANES``. At eight lanes the function is
+       unchanged, so release 1.1 ships the fix as a functional ECO on release
+       1.0's database.
+     - Testbench run ``lane_refill`` and every other run at each lane count
+       from 3 to 10, and the proof of the patched RTL against release 1.0's
+       routed netlist (r22)
+   * - R16
+     - A command beat with ``hops`` above 0 and no data beat behind it
+       (0x00EA1234) left the node as 0x00AA1234, where the interface said
+       that such a beat is ignored.
+     - low
+     - The interface states that a lone request addressed to the node is
+       ignored and that any other lone beat is forwarded as a lone beat,
+       ``hops`` decremented in a request. A lone beat never starts an access
+       at a later node, so the node is unchanged.
+     - Testbench run ``lone_beat`` (r22)
+   * - R17
+     - A context access that waited in the intake behind a full store was
+       dropped without effect when the ring reset asserted, while the
+       interface said that an access that has reached the core is completed
+       there, without defining "reached".
+     - low
+     - The interface defines the commit point (the issue into the context
+       pipeline), states that an access not yet committed is dropped without
+       effect and gives the latest ring reset that still finds the access
+       committed.
+     - Testbench run ``ring_commit``, both sides of the commit point (r22)

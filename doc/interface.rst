@@ -423,8 +423,9 @@ accepted messages without a slot:
 For example, with ``desc1_ready`` low and only port-1 messages of several
 segments each, ``wr_ready`` stays low once 258 work requests of two beats are
 accepted and not fully cut. With read responses of several segments, both
-readies stay low once 139 are accepted: 128 in slots, 7 in the port's lanes
-and 4 in the intake. The intake starts again in acceptance order as soon as
+readies stay low once 128 + (``LANES`` - 1) + 4 are accepted: 128 in slots,
+``LANES`` - 1 in the port's lanes and 4 in the intake, so 139 at eight
+lanes. The intake starts again in acceptance order as soon as
 a slot of the waiting message's kind is freed. A message for a disabled QP
 also waits for a slot before it is refused.
 

@@ -57,11 +57,13 @@ Stores
 WQE store
 ~~~~~~~~~
 
-A WQE slot is 512 bits wide and spread over eight 256x64 macros
-(``g_bank[b].u_wqe_sram``) that share one address. Only banks 0 to 3 hold
-fields that a lane reads, so banks 4 to 7 are enabled for writes alone. The
-store reads for one lane a cycle, chosen round-robin, and an intake write
-takes the whole store for its cycle. The fields are registered after the read
+A WQE slot is kept in eight 256x64 macros (``g_bank[b].u_wqe_sram``) that
+share one address. Only the 180 bits of the fields below are stored, 23 bits
+in each bank, so that every macro of both rows holds live bits and the read
+wires split between the north and south rows. The top 41 bits of every bank
+are written as 0 and never read. The store reads for one lane a cycle,
+chosen round-robin, and an intake write takes the whole store for its
+cycle. The fields are registered after the read
 and offered to all lanes with a one-hot valid.
 
 .. list-table:: WQE fields read by a lane
