@@ -29,12 +29,22 @@ eco-sources:
 	@echo "eco: applying $(ECO_PATCH) to a copy of rtl/ and tb/ in $(ECO_SRC)"
 	patch -d $(ECO_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < $(ECO_PATCH)
 
+# $(call eco_lane_top,RTL_FILES,LANES,FOLDER) writes FOLDER/wseg.sv, the top
+# with its LANES default set to LANES, and gives the file list with it. The
+# testbench never passes a parameter to the block, so each lane count is a
+# build of its own.
+eco_lane_top = mkdir -p $(3) && sed "s/^  parameter int LANES = 8\$$/  parameter int LANES = $(2)/" \
+  $(filter %/wseg.sv,$(1)) > $(3)/wseg.sv && grep -q "^  parameter int LANES = $(2)\$$" $(3)/wseg.sv \
+  || { echo "eco: could not set LANES to $(2) in $(3)/wseg.sv"; exit 1; }
+eco_lane_files = $(filter %/wseg_pkg.sv,$(1)) $(2)/wseg.sv $(filter-out %/wseg_pkg.sv %/wseg.sv,$(1))
+
 # Build the patched testbench at each lane count
 ECO_BENCH_DIR = $(ECO_DIR)/bench
 eco-benches: eco-sources $(SIM_CELLS)
 	@for lanes in $(ECO_LANE_COUNTS); do \
 	  echo "eco: building the testbench at $$lanes lanes"; \
-	  $(call build_bench,$(ECO_BENCH_DIR)/lanes_$$lanes,$$lanes,$(ECO_SRC)/tb,$(ECO_RTL) $(ECO_TB)) || exit 1; \
+	  $(call eco_lane_top,$(ECO_RTL),$$lanes,$(ECO_BENCH_DIR)/lanes_$$lanes); \
+	  $(call build_bench,$(ECO_BENCH_DIR)/lanes_$$lanes,$$lanes,$(ECO_SRC)/tb,$(call eco_lane_files,$(ECO_RTL),$(ECO_BENCH_DIR)/lanes_$$lanes) $(ECO_TB)) || exit 1; \
 	done
 
 # Every run at every lane count, the new runs included
@@ -50,7 +60,8 @@ eco-lanes: eco-benches
 ECO_UNPATCHED_DIR = $(ECO_DIR)/unpatched
 eco-unpatched: eco-sources $(SIM_CELLS)
 	@echo "eco: building the patched testbench on release 1.0's RTL at 3 lanes"
-	@$(call build_bench,$(ECO_UNPATCHED_DIR),3,$(ECO_SRC)/tb,$(RELEASE_RTL) $(ECO_TB),zero)
+	@$(call eco_lane_top,$(RELEASE_RTL),3,$(ECO_UNPATCHED_DIR))
+	@$(call build_bench,$(ECO_UNPATCHED_DIR),3,$(ECO_SRC)/tb,$(call eco_lane_files,$(RELEASE_RTL),$(ECO_UNPATCHED_DIR)) $(ECO_TB),zero)
 	$(PYTHON) scripts/bench_matrix.py --design $(ECO_DESIGN) --only +test=lane_refill --lanes 3 \
 	  --bench '$(ECO_UNPATCHED_DIR)/obj/bench' --logs $(ECO_UNPATCHED_DIR)/runs \
 	  --report $(ECO_UNPATCHED_DIR)/report.txt --expect-fail

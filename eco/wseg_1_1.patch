@@ -27,31 +27,22 @@ index d0e2c35..1fd8467 100644
          refill_found = 1'b1;
          refill_choice = lane;
 diff --git a/tb/wseg_tb.sv b/tb/wseg_tb.sv
-index b93423b..c74264c 100644
+index b93423b..c64f88f 100644
 --- a/tb/wseg_tb.sv
 +++ b/tb/wseg_tb.sv
-@@ -1,7 +1,9 @@
+@@ -1,7 +1,11 @@
  // Wainwright-SEG testbench
  `timescale 1ns/1ps
  
 -module wseg_tb;
++// LANES is the lane count that the block under test was built with. The
++// bench checks it against STATUS and never passes it to the block.
 +module wseg_tb #(
 +  parameter int LANES = 8
 +);
    import wseg_tb_pkg::*;
  
    localparam longint RING_HALF_PS = 2000;
-@@ -42,7 +44,9 @@ module wseg_tb;
-   logic [16:0]  scan_in;
-   logic [16:0]  scan_out;
- 
--  wseg dut (
-+  wseg #(
-+    .LANES (LANES)
-+  ) dut (
-     .core_clk       (core_clk),
-     .core_rst_n     (core_rst_n),
-     .wr_valid       (wr_valid),
 @@ -797,6 +801,9 @@ module wseg_tb;
    int        ring_reset_offset = -1;
    longint    ring_reset_sampled_ps = -1;
