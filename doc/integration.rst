@@ -6,11 +6,26 @@ ASAP7 at 1.175 GHz. You place it in the NIC top as a macro and time it with
 its Liberty models. ``make layout`` builds every view below into
 ``build/pnr/views`` from a clean checkout.
 
-These notes describe release 1.0, commit 4765c1e. Its release run (r21)
-built the layout from a clean checkout and ended SIGNOFF PASS with the
-release bars. The layout is the same file as that of the whole sign-off r20,
-and every figure below that names r20 was measured again in r21 with the
-same value.
+These notes describe release 1.1. Release 1.1 is release 1.0's layout
+(commit 4765c1e, release run r21, SIGNOFF PASS with the release bars) with
+the RTL patched by the functional ECO in ``eco/``. ``make eco-layout`` builds
+its views into ``build/eco/pnr/views``. They are release 1.0's views: the
+DEF, netlist, SPEF, LEF, Liberty and SDC files are the same bytes, and only
+the GDS differs, in its time stamps. Every figure below that names r20 or
+r21 was measured on that layout.
+
+Release 1.1 and the lane count
+------------------------------
+
+The ECO fixes the dispatcher's refill round robin (design review item R15).
+Release 1.0's RTL handles only ``LANES`` of 4 and 8 correctly. At 3, 5, 6, 7,
+9 and 10 lanes, a QP whose messages outnumber its lane's two wait entries can
+leave the rest in the lane's list for good, and the stores then fill and stop
+both inputs. The delivered eight-lane block is not affected: at eight lanes
+the patched RTL is proven equal to release 1.0's routed netlist, so no gate
+changed. If you build the RTL at another lane count, take it from release
+1.1 (``make eco-sources`` writes the patched sources into
+``build/eco/src``).
 
 Views
 -----

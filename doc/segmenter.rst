@@ -232,8 +232,10 @@ Lane lists and wait entries
 
 A lane whose list holds handles and whose wait entries have room is
 refilled from its list, one lane a cycle. The lane is chosen one cycle
-ahead, in turn from the lane after the last one chosen, and its head is
-registered as the table's read address. The choice holds in the next
+ahead, in turn from the lane after the last one chosen, with lane 0 after
+lane ``LANES`` - 1, and its head is registered as the table's read address.
+Release 1.0's RTL wrapped the turn at the next power of two instead, which
+strands lists at lane counts other than 4 and 8 (design review R15). The choice holds in the next
 cycle, because the chosen list loses its head only by a refill and its wait
 entries gain a handle only by a refill. The lane being refilled is left out
 of the next choice. A handle is handed to a lane's wait entries from a port
