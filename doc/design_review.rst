@@ -246,7 +246,7 @@ what covers it now. A finding whose cover has not yet run is marked as open.
        1.0's database.
      - Testbench run ``lane_refill`` and every other run at each lane count
        from 3 to 10, and the proof of the patched RTL against release 1.0's
-       routed netlist (r22)
+       routed netlist (r22, r23)
    * - R16
      - A command beat with ``hops`` above 0 and no data beat behind it
        (0x00EA1234) left the node as 0x00AA1234, where the interface said
@@ -256,7 +256,7 @@ what covers it now. A finding whose cover has not yet run is marked as open.
        ignored and that any other lone beat is forwarded as a lone beat,
        ``hops`` decremented in a request. A lone beat never starts an access
        at a later node, so the node is unchanged.
-     - Testbench run ``lone_beat`` (r22)
+     - Testbench run ``lone_beat`` (r22, r23)
    * - R17
      - A context access that waited in the intake behind a full store was
        dropped without effect when the ring reset asserted, while the
@@ -267,4 +267,4 @@ what covers it now. A finding whose cover has not yet run is marked as open.
        pipeline), states that an access not yet committed is dropped without
        effect and gives the latest ring reset that still finds the access
        committed.
-     - Testbench run ``ring_commit``, both sides of the commit point (r22)
+     - Testbench run ``ring_commit``, both sides of the commit point (r22, r23)

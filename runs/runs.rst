@@ -236,3 +236,26 @@ decided something is beside this file.
      - 55 before the tree, 47 after; none short of tracks
      - 0 router
      - 20,668 (20,371.1 by the sign-off)
+   * - r22
+     - release 1.0's RTL with ``eco/wseg_1_1.patch`` (570cf5d to 7ba3cbf)
+     - functional ECO in the working tree: the patched RTL at eight lanes
+       proven equal to release 1.0's routed netlist; the ECO database byte
+       for byte release 1.0's; 120 of 120 testbench runs pass at 3 to 10
+       lanes
+     - +34.5 (release 1.0's database)
+     - 0
+     - +7.4 (FF)
+     - unchanged
+     - unchanged
+     - unchanged
+   * - r23
+     - 7ba3cbf (release 1.1)
+     - whole sign-off of the ECO from a clean checkout (``make
+       eco-signoff``): SIGNOFF OPEN, 26 checks pass, the frozen check and
+       five goals open under tool rows; every own check passes
+     - +34.5 routed, extracted; +42.9 by the sign-off
+     - 0
+     - +7.4 routed (FF), extracted; +7.3 by the sign-off
+     - 55 before the tree, 47 after; none short of tracks
+     - 0 router
+     - 20,668 (20,371.1 by the sign-off)

@@ -7,26 +7,43 @@ segment to one of two TCP transmit engines, with one 64-bit completion per
 message. It is closed as one flat level on ASAP7 at 1.175 GHz, with 22 SRAM
 macros and about 96,000 instances after synthesis at eight lanes.
 
-<img src="runs/wseg_final.png" alt="Routed layout (r20, the same layout as release r21): macro rows north and south, logic band and lanes" width="480">
+<img src="runs/wseg_layout.png" alt="Layout of releases 1.0 and 1.1: SRAM rows north and south with their pin channels, the dispatcher on the west, the walker lanes and arbiter on the east, port groups on their edges" width="480">
 
-**Status: release 1.0 is commit 4765c1e, signed off.** Its release run r21
-(`make release`: the layout built from a clean checkout of that commit, then
-`signoff run signoff/wseg.toml --release` on it) ended SIGNOFF PASS with the
-release bars, 28 checks passing, and every own check of the layout passed in
-the same checkout (record in `runs/r21_release.rst`). The layout is the same
-file as that of the whole sign-off r20 (`make signoff`, SIGNOFF PASS, record
-in `runs/r20_signoff.rst`), whose figures `runs/signoff.csv` holds, and the
-release run measured every recorded figure equal to them.
+The picture is drawn from the final DEF by `flow/readme_picture.py` (`make
+eco-layout`). Each unit's standard cells are shown as a coloured density;
+cells without a unit in their name take the unit of their net neighbours.
+
+**Status: release 1.1 is built from the sources of commit 7ba3cbf. Its whole
+sign-off r23 ended SIGNOFF OPEN, with only tool rows open, and its release run
+has not been made yet.** Later commits change only documents, records and the
+tools' notes. Release 1.1 is release 1.0's layout with the fix of the
+dispatcher's refill round robin (design review R15), made as a functional
+ECO in `eco/`. The patched RTL at eight lanes is proven equal to release
+1.0's routed netlist, so no gate changed, and the ECO's DEF and netlist are
+byte for byte release 1.0's. r23 (`make eco-signoff` from a clean checkout
+of 7ba3cbf, record in `runs/r23_eco_signoff.rst`) passed 26 checks. The
+frozen check stops on a final layout equal to its start, and five goals need
+its figures; they stand as tool rows in `signoff/pending`, and `make
+eco-frozen` stands in and passed. Every own check of the ECO passed in the
+same checkout, among them all fifteen testbench runs at each lane count from
+3 to 10 (record of the ECO in `runs/r22_eco.rst`). With those rows open, the
+release run (`make eco-release`) cannot end in SIGNOFF PASS.
+
+Release 1.0 is commit 4765c1e, signed off: its release run r21 ended SIGNOFF
+PASS with the release bars (`runs/r21_release.rst`). Its RTL handles only 4
+and 8 lanes correctly; the shipped eight-lane block is not affected.
 
 Closed: timing at both corners in both modes, clocks, the stores' capacity
-(design review items R11 to R14; since r17 the dispatcher keeps each port's
-order in linked lists over all 384 slots), routing to GDS inside the outline
-fixed at freeze with no router violation, the manufacturability rules, and
-the hand-off views that `make layout` builds and the Wainwright-SEG
-integration notes describe. Open: global routing leaves overflow against its
+(design review items R11 to R14), routing to GDS inside the outline fixed at
+freeze with no router violation, the manufacturability rules, the hand-off
+views that the Wainwright-SEG integration notes describe, and in release
+1.1 the lane counts from 3 to 10 and the ring's lone beats and commit point
+(design review R15 to R17). Open: the frozen check of the ECO (a fault of the
+sign-off command, as above), and global routing's overflow against its
 routing reserve, with no edge short of its tracks (the project's own row in
-`signoff/pending`). The figures below come from the release run r21; the runs
-are listed in `runs/runs.rst`.
+`signoff/pending`). The layout of both releases is the same, so the figures
+below come from the release run r21, and r23 measured the same values; the
+runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -54,7 +71,9 @@ are listed in `runs/runs.rst`.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r21) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r21) |
 | Bench time | twelve runs in at most 40 s | 33.7 s with the other checks running beside the bench (28.3 s in r20) | sign-off `bench` (r21) |
-| Sign-off | SIGNOFF PASS at both corners | SIGNOFF PASS with the release bars, 28 checks | sign-off `--release`, r21 |
+| Sign-off | SIGNOFF PASS at both corners | release 1.0: SIGNOFF PASS with the release bars, 28 checks; release 1.1: SIGNOFF OPEN, 26 checks pass, frozen check and five goals open under tool rows | sign-off `--release`, r21; sign-off, r23 |
+| Lane counts (release 1.1) | `LANES` 3 to 10 | 120 of 120 testbench runs pass, the new `lane_refill`, `lone_beat` and `ring_commit` among them; release 1.0's RTL fails `lane_refill` at 3 lanes | r23, `make eco-lanes`, `make eco-unpatched` |
+| Gate change of the ECO (release 1.1) | none at eight lanes | patched RTL EQUIVALENT to release 1.0's routed netlist with `scan_en` at 0; the ECO's DEF and netlist byte for byte release 1.0's | r23, `make eco-equivalence`, `make eco-frozen` |
 
 The global router keeps a quarter of each layer's tracks for detailed
 routing, and leaves overflow against that reduced capacity at the mouths of
@@ -92,7 +111,8 @@ c9e0b72) name design review items R11 to R14 and D1 to D7.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog RTL, one module per file, top `wseg` |
+| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `wseg` |
+| `eco/` | release 1.1: the patch of the RTL and testbench, its make rules and its design file |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/` | self-checking testbench (`wseg_tb`) written from the interface specification |
 | `model/` | Python reference model of the interface specification |
@@ -123,8 +143,9 @@ views, the flow report check against
 `signoff/pending`, the floorplan and scan check, the layout checks (clock
 tree, SLVT share, outline, manufacturing rules, timing models against flat
 timing), the scan shift through every
-chain, the four-state run and the equivalence of the routed netlist, and the
-early sign-off on the placed DEF. It took 27 minutes (1,649 s) from a fresh
+chain, the four-state run and the equivalence of the routed netlist, the
+early sign-off on the placed DEF, and the release 1.1 ECO's short checks
+(`make eco-check`). It took 27 minutes (1,649 s) from a fresh
 clone with an empty HOME on 15 cores at commit 0825f40, which records the
 release run, and 28 minutes (1,697 s) at d11b1b0.
 `make signoff` runs the whole sign-off and every own check of the layout
@@ -145,6 +166,12 @@ from a clean checkout; the whole sign-off is not part of CI. Other targets:
 | `make signoff` | the whole sign-off (four cores) and every own check, into `build/signoff`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | the sign-off with the release bars, into `build/signoff-release`; it compares its figures with `runs/signoff.csv`, so that record must come from a whole sign-off of the same layout |
 | `make early` | early sign-off on the placed DEF |
+| `make eco-check` | release 1.1 in CI: the patch applies, `lane_refill` passes at 3 and 6 lanes and fails on release 1.0's RTL at 3, and the patched RTL at eight lanes is proven equal to the routed netlist |
+| `make eco-lanes` | every testbench run, the three new ones included, at each lane count from 3 to 10, into `build/eco/lanes` |
+| `make eco-layout` | the proof, then the ECO database, GDS, views and README picture from release 1.0's, into `build/eco/pnr` |
+| `make eco-frozen` | the ECO's DEF and netlist against release 1.0's, byte for byte (`ECO_FROZEN_FAULT=1` for a bad copy) |
+| `make eco-signoff` | the ECO's whole sign-off (`signoff/wseg_eco.toml`) and its own checks, into `build/signoff-eco` |
+| `make eco-release` | the ECO's sign-off with the release bars, into `build/signoff-eco-release` |
 | `make refcheck` | the testbench against the reference model on `tests/cases` |
 | `make model` | Murphi models, outside CI (needs Debian's `rumur`) |
 
@@ -155,7 +182,8 @@ committed files.
 ## Tools
 
 The project needs the `signoff` command, which is the project's sign-off,
-and Verilator, Yosys, OpenROAD, KLayout and Python 3. The synthesis, layout,
+and Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, `patch` and
+the DejaVu fonts (for the README picture). The synthesis, layout,
 simulation and equivalence tools, their versions and the step that each runs
 are listed in `tools/README.rst`. `scripts/install_deps.sh` installs the
 Debian packages that the checks use and checks that the rest is present.
