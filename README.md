@@ -88,6 +88,13 @@ The four mutants that survive are a WQE bank write after the entry's only
 read, two clock-gate enables whose change is to power only, and the
 crossbar's priority between QPs, which the specification leaves free.
 
+The testbench rounds the clock period twice, so its core clock runs at
+852 ps for the 851 ps period; the sign-off's bench check notes it and
+accepts it within its 1%. It is left as it is in release 1.1, because the
+new `ring_commit` run repeats accesses at the two clocks' alignment (r22).
+The sign-off runs the testbench at eight lanes only; the other lane counts
+are run by `make eco-lanes`.
+
 The block is closed as one flat level. There is no hierarchy of hardened
 blocks, so flat timing across levels does not apply.
 
@@ -145,9 +152,8 @@ tree, SLVT share, outline, manufacturing rules, timing models against flat
 timing), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, the
 early sign-off on the placed DEF, and the release 1.1 ECO's short checks
-(`make eco-check`). It took 27 minutes (1,649 s) from a fresh
-clone with an empty HOME on 15 cores at commit 0825f40, which records the
-release run, and 28 minutes (1,697 s) at d11b1b0.
+(`make eco-check`). It took 27 minutes (1,622 s) from a fresh
+clone with an empty HOME on 15 cores at commit 45276a8, which records r23.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
