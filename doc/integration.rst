@@ -14,6 +14,12 @@ DEF, netlist, SPEF, LEF, Liberty and SDC files are the same bytes, and only
 the GDS differs, in its time stamps. Every figure below that names r20 or
 r21 was measured on that layout.
 
+Release 1.1 is not signed off by the sign-off command. Its release run r24
+passed 27 checks and failed only on the frozen check, which stops on a final
+layout equal to its start instead of measuring it (a fault of the command),
+and on the five goals that need that check's figures. The ECO's own byte
+comparison of its DEF and netlist with release 1.0's stands in for it.
+
 Release 1.1 and the lane count
 ------------------------------
 

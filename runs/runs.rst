@@ -259,3 +259,15 @@ decided something is beside this file.
      - 55 before the tree, 47 after; none short of tracks
      - 0 router
      - 20,668 (20,371.1 by the sign-off)
+   * - r24
+     - e077fdf (release 1.1's sources, as 7ba3cbf)
+     - release run of the ECO from a clean checkout (``make eco-release``):
+       SIGNOFF FAIL, 27 checks pass, the frozen check and five goals fail
+       (the tool rows, which the release bars don't take); record equal to
+       r23's
+     - +34.5 routed, extracted; +42.9 by the sign-off
+     - 0
+     - +7.4 routed (FF), extracted; +7.3 by the sign-off
+     - 55 before the tree, 47 after; none short of tracks
+     - 0 router
+     - 20,668 (20,371.1 by the sign-off)

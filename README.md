@@ -13,21 +13,25 @@ The picture is drawn from the final DEF by `flow/readme_picture.py` (`make
 eco-layout`). Each unit's standard cells are shown as a coloured density;
 cells without a unit in their name take the unit of their net neighbours.
 
-**Status: release 1.1 is built from the sources of commit 7ba3cbf. Its whole
-sign-off r23 ended SIGNOFF OPEN, with only tool rows open, and its release run
-has not been made yet.** Later commits change only documents, records and the
-tools' notes. Release 1.1 is release 1.0's layout with the fix of the
-dispatcher's refill round robin (design review R15), made as a functional
-ECO in `eco/`. The patched RTL at eight lanes is proven equal to release
-1.0's routed netlist, so no gate changed, and the ECO's DEF and netlist are
-byte for byte release 1.0's. r23 (`make eco-signoff` from a clean checkout
-of 7ba3cbf, record in `runs/r23_eco_signoff.rst`) passed 26 checks. The
-frozen check stops on a final layout equal to its start, and five goals need
-its figures; they stand as tool rows in `signoff/pending`, and `make
-eco-frozen` stands in and passed. Every own check of the ECO passed in the
-same checkout, among them all fifteen testbench runs at each lane count from
-3 to 10 (record of the ECO in `runs/r22_eco.rst`). With those rows open, the
-release run (`make eco-release`) cannot end in SIGNOFF PASS.
+**Status: release 1.1 is commit e077fdf (its sources are 7ba3cbf's) and is
+not signed off: its release run r24 (`make eco-release` from a clean checkout
+of e077fdf) ended SIGNOFF FAIL, on the frozen check and the five goals that
+need its figures alone; 27 checks passed.**
+Release 1.1 is release 1.0's layout with the fix of the dispatcher's refill
+round robin (design review R15), made as a functional ECO in `eco/`. The
+patched RTL at eight lanes is proven equal to release 1.0's routed netlist,
+so no gate changed, and the ECO's DEF and netlist are byte for byte release
+1.0's. The frozen check of the sign-off command stops on a final layout that
+equals its start instead of measuring it; this is a fault of the command,
+listed as tool rows in `signoff/pending`, and `make eco-frozen` (a byte
+comparison of the ECO's DEF and netlist with release 1.0's) stands in. The
+whole sign-off r23 (`make eco-signoff`, record in `runs/r23_eco_signoff.rst`)
+ended SIGNOFF OPEN with only those rows open, and every own check of the ECO
+passed in its checkout, among them all fifteen testbench runs at each lane
+count from 3 to 10 (record of the ECO in `runs/r22_eco.rst`). The release
+bars take no pending row, so r24 failed on them (`runs/r24_eco_release.rst`),
+and its 21 recorded figures equal r23's. Later commits change only documents
+and records.
 
 Release 1.0 is commit 4765c1e, signed off: its release run r21 ended SIGNOFF
 PASS with the release bars (`runs/r21_release.rst`). Its RTL handles only 4
@@ -43,7 +47,7 @@ sign-off command, as above), and global routing's overflow against its
 routing reserve, with no edge short of its tracks (the project's own row in
 `signoff/pending`). The layout of both releases is the same, so the figures
 below come from the release run r21, and r23 measured the same values; the
-runs are listed in `runs/runs.rst`.
+runs are listed in `runs/runs.rst`; r24 measured the same values again.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -71,7 +75,7 @@ runs are listed in `runs/runs.rst`.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r21) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r21) |
 | Bench time | twelve runs in at most 40 s | 33.7 s with the other checks running beside the bench (28.3 s in r20) | sign-off `bench` (r21) |
-| Sign-off | SIGNOFF PASS at both corners | release 1.0: SIGNOFF PASS with the release bars, 28 checks; release 1.1: SIGNOFF OPEN, 26 checks pass, frozen check and five goals open under tool rows | sign-off `--release`, r21; sign-off, r23 |
+| Sign-off | SIGNOFF PASS at both corners | release 1.0: SIGNOFF PASS with the release bars, 28 checks; release 1.1: SIGNOFF FAIL with the release bars, 27 checks pass, the frozen check and five goals fail (tool rows; SIGNOFF OPEN in the whole sign-off r23) | sign-off `--release`, r21 and r24; sign-off, r23 |
 | Lane counts (release 1.1) | `LANES` 3 to 10 | 120 of 120 testbench runs pass, the new `lane_refill`, `lone_beat` and `ring_commit` among them; release 1.0's RTL fails `lane_refill` at 3 lanes | r23, `make eco-lanes`, `make eco-unpatched` |
 | Gate change of the ECO (release 1.1) | none at eight lanes | patched RTL EQUIVALENT to release 1.0's routed netlist with `scan_en` at 0; the ECO's DEF and netlist byte for byte release 1.0's | r23, `make eco-equivalence`, `make eco-frozen` |
 
