@@ -102,3 +102,11 @@ proof that the ECO stage runs (passed here). The tool rows
 
 Not run in this checkout: the ECO's own checks (``make eco-own-checks``),
 which r23 ran on the same sources and layout.
+
+Release 1.0's whole sign-off (``make signoff SIGNOFF_JOBS=8``) was started
+in the same checkout after r24, on the same layout, and was stopped after
+62 minutes of its sign-off command, before it ended, for want of time. By
+then 16 checks had passed and none had failed; this is not a result, and
+release 1.0's configuration was last signed off whole by r20 and under the
+release bars by r21. Its configuration, RTL and scripts have not changed
+since.
