@@ -20,7 +20,6 @@ goals fail. The release bars take no pending row, so the tool rows that left
 r23 OPEN fail here. Nothing else failed::
 
     signoff 1.6d: wseg_eco (block, asap7)
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     N/A   rebuilt      no [[rebuilt]] view is listed
     ERROR frozen       0 of 1 items passed, 51 s
             error run: frozen.start is the final layout itself [open: tool: ...]
@@ -62,6 +61,10 @@ r23 OPEN fail here. Nothing else failed::
     PASS  record       21 of 21 items passed, 0 s
     SIGNOFF FAIL wseg_eco (not signed off): 27 passed; failed: frozen, goals;
       not applicable: lock, antenna, rebuilt, levels, faults
+
+The line of the lock check is left out above: it was not applicable, since
+the clean checkout has no locked originals beside it to compare with, as in
+r21 and r23; ``signoff lock`` in the working copy passes.
 
 The frozen check stopped as in r23: the ECO's final DEF is byte for byte its
 start, release 1.0's final DEF, and the check stops on a final layout equal
