@@ -158,7 +158,7 @@ chain, the four-state run and the equivalence of the routed netlist, the
 early sign-off on the placed DEF, and the release 1.1 ECO's short checks
 (`make eco-check`). It took 34 minutes (2,027 s) from a fresh
 clone with an empty HOME on 15 cores at commit dfb7543, which records r24
-(27 minutes at 45276a8; the machine was otherwise idle both times).
+(27 minutes at 45276a8).
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
