@@ -40,7 +40,7 @@ help:
 	@echo "make eco-lanes   release 1.1 ECO: every testbench run at every lane count from 3 to 10"
 	@echo "make eco-layout  release 1.1 ECO: the proof, then the ECO database, GDS and views in build/eco/pnr"
 	@echo "make eco-signoff release 1.1 ECO: its whole sign-off and own checks, from a clean checkout"
-	@echo "make eco-release release 1.1 ECO: its sign-off with the release bars"
+	@echo "make eco-release release 1.1 ECO: its sign-off with the release bars and its own checks"
 
 # Testbench, coverage and mutants
 bench:

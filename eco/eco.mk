@@ -74,9 +74,11 @@ eco-equivalence: eco-sources
 	  EQ_LAYOUT_DIR=$$(mkdir -p $(ECO_DIR)/eq && readlink -f $(ECO_DIR)/eq)
 
 # The ECO's DEF and netlist against release 1.0's, byte for byte
-# This stands in for the sign-off's frozen check, which stops when the final
-# layout equals its start. ECO_FROZEN_FAULT=1 compares a copy of the ECO's
-# DEF in which one cell has another x coordinate, to see the check fail.
+# This is the record that the ECO changed no cell and no wire. The ECO's
+# configuration has no frozen table: its layout is the same file as its
+# start, which gives that check nothing to measure, so a byte comparison
+# judges it. ECO_FROZEN_FAULT=1 compares a copy of the ECO's DEF in which
+# one cell has another x coordinate, to see the check fail.
 ECO_FROZEN_FAULT ?=
 ECO_FROZEN_DIR = $(if $(ECO_FROZEN_FAULT),$(ECO_DIR)/frozen-fault,$(ECO_PNR_DIR))
 eco-frozen:
@@ -155,6 +157,9 @@ eco-signoff: eco-layout eco-synth
 	$(MAKE) eco-own-checks || status=1; \
 	exit $$status
 
-# Release run of the ECO
+# Release run of the ECO, then its own checks
 eco-release: eco-layout eco-synth
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-eco-release
+	@status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release --out build/signoff-eco-release || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
