@@ -17,6 +17,7 @@ include murphi/model.mk
 include tools/sim.mk
 include flow/checks.mk
 include eco/eco.mk
+include flow/spares.mk
 
 .PHONY: help ci bench unit-tests layout flow-check place-check early own-checks signoff release
 
@@ -41,6 +42,10 @@ help:
 	@echo "make eco-layout  release 1.1 ECO: the proof, then the ECO database, GDS and views in build/eco/pnr"
 	@echo "make eco-signoff release 1.1 ECO: its whole sign-off and own checks, from a clean checkout"
 	@echo "make eco-release release 1.1 ECO: its sign-off with the release bars and its own checks"
+	@echo "make spare-layout release 1.2: spare cells and decap on release 1.1's post-tree database, in build/spares/pnr"
+	@echo "make spare-own-checks release 1.2: decap characterization and every own check of its layout"
+	@echo "make spare-signoff release 1.2: its whole sign-off and own checks, from a clean checkout"
+	@echo "make spare-release release 1.2: its sign-off with the release bars and its own checks"
 
 # Testbench, coverage and mutants
 bench:

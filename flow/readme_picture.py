@@ -127,7 +127,7 @@ def read_def(path, sizes):
     for found in pattern.finditer(body):
         count += 1
         name, master, rest = found.groups()
-        if master.startswith(("FILLER", "TAPCELL")):
+        if master.startswith(("FILLER", "TAPCELL", "DECAP")):
             continue
         if master not in sizes:
             unknown.add(master)
@@ -500,7 +500,15 @@ def spans(values, gap):
 
 
 def draw(die_box, cells, labels, macros, pins, font, png):
-    canvas = Canvas(WIDTH, HEIGHT, font)
+    clusters = {}
+    for name, x, y, _ in cells:
+        match = re.match(r"(spare_c\d+)_", name)
+        if match:
+            clusters.setdefault(match.group(1), []).append((x, y))
+    # A layout with spares gets a fifth legend row
+    legend_rows = 5 if clusters else 4
+    height = HEIGHT + 27 * (legend_rows - 4)
+    canvas = Canvas(WIDTH, height, font)
     die_left, die_bottom, die_right, die_top = die_box
     top_margin, legend_height = 44, 132
     scale = (HEIGHT - top_margin - legend_height) / (die_top - die_bottom)
@@ -575,6 +583,13 @@ def draw(die_box, cells, labels, macros, pins, font, png):
     canvas.text(f"die {die_right - die_left:.1f} x {die_top - die_bottom:.1f} um", left_margin, top_margin - 22, 18,
                 INK, anchor="left")
 
+    # Mark each spare cluster at the mean of its cells
+    for members in clusters.values():
+        centre_x = to_x(np.mean([x for x, _ in members]))
+        centre_y = to_y(np.mean([y for _, y in members]))
+        canvas.fill(centre_x - 5, centre_y - 5, centre_x + 5, centre_y + 5, WHITE)
+        canvas.fill(centre_x - 3, centre_y - 3, centre_x + 3, centre_y + 3, INK)
+
     # Mark the pin groups on their edges
     # A side label that would overlap an earlier one moves out by one column, with a leader.
     side_labels = []
@@ -632,6 +647,10 @@ def draw(die_box, cells, labels, macros, pins, font, png):
         for part, colour in enumerate(colours):
             canvas.fill(x + 24 * part / len(colours), y, x + 24 * (part + 1) / len(colours), y + 20, colour)
         canvas.text(label, x + 32, y + 10, 18, INK, anchor="left")
+    if clusters:
+        x, y = left_margin, legend_top + 4 * 27
+        canvas.fill(x + 7, y + 5, x + 17, y + 15, INK)
+        canvas.text(f"spare cluster ({len(clusters)} in all)", x + 32, y + 10, 18, INK, anchor="left")
 
     canvas.write_png(png)
 

@@ -17,6 +17,7 @@ set db_file [setting CLOCK_DB [setting PNR_DIR build/pnr]/wseg.final.odb]
 set report_file [setting CLOCK_REPORT $check_dir/clocks.rpt]
 set spef_in [setting CLOCK_SPEF ""]
 set mutate_dir [setting CLOCK_MUTATE ""]
+set watched [setting CLOCK_WATCH ""]
 set skew_limit_ps 60.0
 set slew_limit_ps 60.0
 
@@ -126,6 +127,7 @@ proc pin_slew {pin corner} {
 # keeps the derates out of the skew.
 set lines {}
 set failures {}
+set watch_found [dict create]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set registers {}
@@ -179,6 +181,16 @@ foreach clock [all_clocks] {
       lappend lines [format "clock %s %s srams insertion_ps %.1f to %.1f offset_max_ps %.1f" $clock_name $corner \
         [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times] $offset_worst]
     }
+    # Report each watched clock pin against the registers
+    foreach pin $registers {
+      if {[get_full_name $pin] ni $watched} {
+        continue
+      }
+      dict set watch_found [get_full_name $pin] 1
+      set time [arrival $pin $clock_name $corner]
+      lappend lines [format "clock %s %s watch %s insertion_ps %.1f offset_ps %+.1f slew_ps %.1f" $clock_name \
+        $corner [get_full_name $pin] $time [expr {$time - $register_mean}] [pin_slew $pin $corner]]
+    }
     lappend lines [format "clock %s %s skew_ps %.1f limit %.0f" $clock_name $corner $skew $skew_limit_ps]
     lappend lines [format "clock %s %s pin_slew_max_ps %.1f limit %.0f at %s" \
       $clock_name $corner $slew_worst $slew_limit_ps $slew_pin]
@@ -188,6 +200,14 @@ foreach clock [all_clocks] {
     if {$slew_worst > $slew_limit_ps} {
       lappend failures slew_${clock_name}_$corner
     }
+  }
+}
+
+# Every watched pin must be a register clock pin
+foreach name $watched {
+  if {![dict exists $watch_found $name]} {
+    lappend failures watch_unclocked
+    lappend lines "watch $name is on no clock"
   }
 }
 
