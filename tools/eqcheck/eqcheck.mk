@@ -34,6 +34,8 @@ equivalence: $(SYN_DIR)/wseg.synth.v
 LAYOUT_NETLIST ?= build/pnr/wseg.final.v
 LAYOUT_HINTS ?= $(SYN_DIR)/hints
 EQ_LAYOUT_FAULT ?=
+EQ_LAYOUT_RENAME ?=
+EQ_LAYOUT_REPIN ?=
 EQ_LAYOUT_DIR = $(shell mkdir -p build/eq-layout/check && readlink -f build/eq-layout/check)
 
 # The layout keeps the register and clock gate names of synthesis, so the
@@ -48,14 +50,20 @@ EQ_LAYOUT_DIR = $(shell mkdir -p build/eq-layout/check && readlink -f build/eq-l
 # clock gates are compared as cells.
 #
 # EQ_LAYOUT_FAULT=1 swaps two inputs of one gate in the copy, to see the
-# check fail.
+# check fail. EQ_LAYOUT_RENAME="INSTANCE REGISTER" gives a spare flip-flop of
+# a metal-only change the name that synthesis of the changed RTL gave the
+# register that it implements, and
+# EQ_LAYOUT_REPIN="INSTANCE PIN NET" moves one pin in the copy, as a fault.
 .PHONY: equivalence-layout
 equivalence-layout: $(LAYOUT_NETLIST)
 	@test -d $(LAYOUT_HINTS) || { echo "eqcheck: no hints in $(LAYOUT_HINTS), run synthesis first"; exit 1; }
 	rm -rf $(EQ_LAYOUT_DIR)
 	mkdir -p $(EQ_LAYOUT_DIR)/in
 	$(call eq_reference,$(EQ_LAYOUT_DIR))
-	python3 tools/eqcheck/layout_netlist.py $(if $(EQ_LAYOUT_FAULT),--fault) $< $(EQ_LAYOUT_DIR)/layout.v
+	python3 tools/eqcheck/layout_netlist.py $(if $(EQ_LAYOUT_FAULT),--fault) \
+	  $(if $(EQ_LAYOUT_RENAME),--rename $(EQ_LAYOUT_RENAME) --names $(LAYOUT_HINTS)/../wseg.synth.v) \
+	  $(if $(EQ_LAYOUT_REPIN),--repin $(EQ_LAYOUT_REPIN)) \
+	  $< $(EQ_LAYOUT_DIR)/layout.v
 	python3 tools/eqcheck/drop_outputs.py $(EQ_LAYOUT_DIR)/layout.v $(EQ_LAYOUT_DIR)/in/net.v wseg scan_out
 	cp -r $(LAYOUT_HINTS) $(EQ_LAYOUT_DIR)/in/hints
 	sed -e "s|@LIBERTY@|$(EQ_LIBERTY)|" -e "s|@THREADS@|$(SYN_THREADS)|" \
