@@ -134,7 +134,11 @@ DRILL_DESIGN = eco/drill_design.json
 DRILL_CONFIG = signoff/wseg_drill.toml
 DRILL_CLOCK_PIN = spare_c76_dff_0/CLK
 
-.PHONY: spare-drill-sources spare-drill
+DRILL_REGISTER = spare_c76_dff_0 u_cpl.fire_n_q
+DRILL_EQ = $(MAKE) equivalence-layout DESIGN_JSON=$(DRILL_DESIGN) LAYOUT_NETLIST=$(DRILL_PNR_DIR)/wseg.final.v \
+  LAYOUT_HINTS=$(DRILL_DIR)/syn/hints EQ_LAYOUT_RENAME="$(DRILL_REGISTER)"
+
+.PHONY: spare-drill-sources spare-drill spare-drill-bad
 
 spare-drill-sources: eco-sources
 	@rm -rf $(DRILL_SRC) && mkdir -p $(DRILL_SRC)
@@ -142,16 +146,26 @@ spare-drill-sources: eco-sources
 	@echo "drill: applying eco/drill_rtl.patch to a copy of release 1.1's RTL in $(DRILL_SRC)"
 	patch -d $(DRILL_SRC) -p1 --fuzz=0 --no-backup-if-mismatch < eco/drill_rtl.patch
 
+# Synthesize the changed RTL for the proof's hints
+# The hints of release 1.0's synthesis no longer lead the search once the RTL
+# has a register more, and without hints the proof found no answer in 600 s.
 spare-drill: spare-drill-sources
 	@test -f $(SPARE_PNR_DIR)/wseg.final.odb || { echo "drill: no release 1.2 database, run make spare-layout"; exit 1; }
+	$(MAKE) synth DESIGN_JSON=$(DRILL_DESIGN) SYN_DIR=$(DRILL_DIR)/syn
 	@rm -rf $(DRILL_PNR_DIR) && mkdir -p $(DRILL_PNR_DIR)/logs $(DRILL_PNR_DIR)/reports
 	@echo "drill: metal-only ECO, log in $(DRILL_PNR_DIR)/logs/metal_eco.log"
 	@PNR_DIR=$(DRILL_PNR_DIR) PNR_SDC=constraints/wseg_layout.sdc METAL_ECO_DB=$(SPARE_PNR_DIR)/wseg.final.odb \
 	  METAL_ECO_CHANGES=eco/drill_netlist.tcl $(call run_router,flow/metal_eco.tcl,$(DRILL_PNR_DIR)/logs/metal_eco.log)
 	@grep -E '^(changed_nets|drc_count|antenna_count|clock|setup_wns|hold_wns)' $(DRILL_PNR_DIR)/reports/metal_eco.rpt
 	@status=0; \
-	$(MAKE) equivalence-layout DESIGN_JSON=$(DRILL_DESIGN) LAYOUT_NETLIST=$(DRILL_PNR_DIR)/wseg.final.v \
-	  EQ_LAYOUT_DIR=$$(mkdir -p $(DRILL_DIR)/eq && readlink -f $(DRILL_DIR)/eq) || status=1; \
+	$(DRILL_EQ) EQ_LAYOUT_DIR=$$(mkdir -p $(DRILL_DIR)/eq && readlink -f $(DRILL_DIR)/eq) || status=1; \
 	$(MAKE) clock-check PNR_DIR=$(DRILL_PNR_DIR) CHECK_DIR=$(DRILL_DIR)/checks CLOCK_WATCH=$(DRILL_CLOCK_PIN) || status=1; \
 	signoff run $(DRILL_CONFIG) --only frozen,goals --out build/signoff-drill || status=1; \
 	exit $$status
+
+# The proof must fail with the NAND's second input on the wrong net
+spare-drill-bad:
+	@if $(DRILL_EQ) EQ_LAYOUT_REPIN="spare_c76_nand2_0 B cpl_valid" \
+	  EQ_LAYOUT_DIR=$$(mkdir -p $(DRILL_DIR)/eq-bad && readlink -f $(DRILL_DIR)/eq-bad); then \
+	  echo "spare-drill-bad: FAIL, the proof passed a wrong drill netlist"; exit 1; \
+	else echo "spare-drill-bad: the proof failed on the wrong drill netlist, as it must"; fi
