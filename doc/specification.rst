@@ -309,6 +309,170 @@ their number is sized for the drop. The macros' M4 supply stripes are crossed
 by M5 straps. The static IR drop must stay within 3% on each rail at the
 workload's power, with every SRAM counted at 1.5 mW.
 
+Spare cells and decap
+---------------------
+
+Release 1.2 adds spare cells and decap to release 1.1's database at the
+stage after the clock tree, so that a later logic fix can be made in metal
+alone and the supply has charge beside the cells that draw it. The logic,
+the placement of every start cell, the clock tree, the pins and the outline
+stay as they are. Every start cell is locked through release 1.2's stages,
+so the legalizer places only the spares, their tie cells and the cells that
+repair adds.
+
+Spare cells
+~~~~~~~~~~~
+
+A fix in this block most often needs a gate or two in front of a register,
+an inverted or buffered copy of a net, a wider AND-OR term, a parity bit or
+a delay for hold. Each cluster holds that mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per cluster
+   * - Two-input NAND
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+   * - Two-input NOR
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+   * - Inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 1
+   * - Buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - AND-OR-invert
+     - ``AOI22x1_ASAP7_75t_L``
+     - 1
+   * - OR-AND-invert
+     - ``OAI22x1_ASAP7_75t_L``
+     - 1
+   * - Exclusive OR
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - Hold buffer, the kind that hold repair uses
+     - ``HB1xp67_ASAP7_75t_R``
+     - 1
+   * - Flip-flop without scan
+     - ``DFFHQNx1_ASAP7_75t_L``
+     - 2
+   * - Tie cell of the cluster
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+
+The clusters are spread by the logic itself. The logic cells of the
+post-tree database are binned into squares of 26 um, and every square with
+20 logic cells or more gets one cluster at the centroid of its cells. On a
+square grid of pitch p, no point is further than p/sqrt(2) from a grid point,
+so 26 um keeps every logic cell within about 18 um of a centre, and the
+centroids bring the clusters onto the logic where the squares are partly
+empty. The spare stage gives 87 clusters of 12 spares and a tie cell each,
+1,044 spares (1.08% of the 96,430 logic cells) and 1,131 cells with the ties.
+It measures, after legalization, the distance from every logic cell to the
+nearest cluster: at most 19.7 um, 9.2 um on average (r26).
+
+Every input of a spare, the flip-flops' clock and data pins included, is
+tied low by the cluster's own ``TIELOx1`` on the net ``spare_cNN_tie``, and
+every output is left open. The spare flip-flops are not scan flip-flops and
+are on no chain. Their clocks are tied low, so that they add no sink to the
+tree (design review R21). Every spare and every tie cell of a spare has a
+name that begins with ``spare`` (``spare_c07_nand2_1``, ``spare_c07_tielo``),
+which is the one pattern that the frozen check's ``except`` names (R19).
+Repair is kept off the spares and every tie net.
+
+A metal-only fix takes the spares nearest the logic that it changes. It
+moves the spare's inputs from the tie net onto the nets that the fix needs,
+drives the fix's net from the spare's output, and routes only the touched
+nets again. A spare flip-flop takes its clock from a leaf net of the tree
+near it, which adds one sink after the tree, so the clock script measures
+that leaf's skew and slew on the changed layout. A fix between nearby
+registers that needs hold delay takes the cluster's hold buffer (R22).
+
+Decap
+~~~~~
+
+No Liberty view of the kit has the decap cells (R20), so each size that the
+project's gate-level cell models define (``DECAPx1`` to ``DECAPx10``) is
+characterized in the circuit simulator from the kit's cell netlists and
+device models. The table of ``make spare-decap-char`` is committed as
+``flow/decap_cells.csv``. The RVT cells are used: they hold the same charge
+as the others and leak the least.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RVT cell
+     - Width (um)
+     - C at TT (fF)
+     - C at SS (fF)
+     - Leakage at TT, 25 C (pA)
+     - Leakage at SS, 100 C (pA)
+   * - ``DECAPx1``
+     - 0.216
+     - 0.396
+     - 0.324
+     - 2.5
+     - 3.1
+   * - ``DECAPx2``
+     - 0.324
+     - 0.791
+     - 0.649
+     - 4.8
+     - 6.3
+   * - ``DECAPx4``
+     - 0.540
+     - 1.582
+     - 1.298
+     - 9.4
+     - 12.3
+   * - ``DECAPx6``
+     - 0.756
+     - 2.374
+     - 1.947
+     - 14.3
+     - 18.5
+   * - ``DECAPx10``
+     - 1.188
+     - 3.956
+     - 3.244
+     - 23.5
+     - 31.0
+
+The capacitance is the small-signal value at 1.175 GHz with the cell at its
+supply (0.70 V at TT, 0.63 V at SS). Both transistors of a decap are on with
+no voltage across them, so only gate and junction leakage remain, some two
+orders of magnitude below an inverter's.
+
+The amount follows from the charge that each region draws per cycle. The
+die is cut into regions of 20 x 20 um, and the standard cells' internal and
+switching power in each region comes from the sign-off's power report of
+release 1.1 at the workload (r24, 34.10 mW in all, the SRAMs aside). A region
+that draws power P takes Q = P / (V f) per cycle, 41.5 pC for the whole
+block at 0.70 V and 1.175 GHz. The decap is to hold 5% of that charge within
+a droop of 5% of the supply, so a region's target is C = 0.05 Q / 35 mV.
+That gives 59.2 pF for the block and 1.68 pF for the busiest region.
+``make spare-decap-plan`` writes the targets into ``flow/decap_tiles.csv``.
+
+Decap goes in after the route stage's repair, just before detailed routing.
+In each region it first takes the free runs within 2 um of a clock buffer or
+gate, whose current comes at the clock edge, and then the shortest free runs,
+each filled with the widest decap that fits. It stops at the region's target
+or when half of the region's free area is used. The long runs, where a later
+base-layer fix would place its cells, stay plain filler, and a padded cell
+keeps its free site. Regions whose power needs more than half of their free
+area fall short of their target (34 of 160 in r26), and the block gets
+52.0 pF of the 59.2 pF in 34,725 cells and 4,844 um2.
+
+The decap's leakage is an estimate from the table above and stands beside
+the sign-off's power figure, which counts no leakage for cells without a
+Liberty view: 312 nA at TT and 407 nA at SS, 100 C in r26, some 0.2 uW.
+That current is added to the supply current behind the static drop, where
+it is two parts in a million.
+
 Manufacturability rules
 -----------------------
 

@@ -271,3 +271,15 @@ decided something is beside this file.
      - 55 before the tree, 47 after; none short of tracks
      - 0 router
      - 20,668 (20,371.1 by the sign-off)
+   * - r26
+     - release 1.1's RTL, layout scripts of 1a9cc49 (release 1.2)
+     - spare cells and decap on release 1.1's post-tree database (``make
+       spare-layout`` in the working tree), to GDS and views; every own
+       check passes; frozen check in a scratch configuration passes with
+       no start cell moved, resized or removed; not signed off
+     - +30.3 routed, extracted
+     - 0
+     - +6.7 routed (FF), extracted
+     - 36; none short of tracks
+     - 0 router
+     - 20,878 (decap aside)
