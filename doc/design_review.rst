@@ -8,7 +8,8 @@ from a review of the specification of the dispatcher change that followed,
 by a reviewer who had no part in it and had the requirements, the plan and
 that specification. R15 to R17 come from a probe of release 1.0's RTL at the
 other lane counts that the interface allows and on the register ring's
-corners. Each row gives a case that broke the design, how it was fixed and
+corners, and R18 to R22 from a review of the plan for release 1.2's spare
+cells and decap. Each row gives a case that broke the design, how it was fixed and
 what covers it now. A finding whose cover has not yet run is marked as open.
 
 .. list-table::
@@ -268,3 +269,58 @@ what covers it now. A finding whose cover has not yet run is marked as open.
        effect and gives the latest ring reset that still finds the access
        committed.
      - Testbench run ``ring_commit``, both sides of the commit point (r22, r23)
+   * - R18
+     - Release 1.2 reruns routing and the ECO stage on the post-tree
+       database. The routing stage's repair adds buffers and hold cells and
+       legalizes with nothing locked, so start cells are pushed aside, and
+       the ECO stage moves clock-trunk loads by three gcells. The frozen
+       check's placement and clock-tree items and a cells_moved goal of 0
+       then fail on cells that are neither spares nor decap.
+     - high
+     - Every start cell is locked through release 1.2's stages, so only
+       repair cells, spares and ties are legalized. Repair removes no
+       buffer, and the trunk fix reroutes instead of moving a load. Decap
+       goes in after the routing stage's repair.
+     - Frozen check of release 1.2's layout in a scratch configuration with
+       its table (r26: no start cell moved, resized or removed); open until
+       release 1.2's own sign-off runs
+   * - R19
+     - Decap cells have supply pins only and never appear in the frozen
+       check's netlist, and tie cells appear in none of its items, so an
+       except pattern for either matches nothing and the check's ``listed``
+       item fails.
+     - medium
+     - One pattern, ``spare*``, with its reason. The spares' tie cells are
+       named under it, and the decap is counted in the run record.
+     - Frozen check of release 1.2's layout in a scratch configuration
+       (r26: ``listed`` passed, the except allowing the 174 spare
+       flip-flops); open until release 1.2's own sign-off runs
+   * - R20
+     - No Liberty view of the kit has the decap cells, so the sign-off's
+       power and IR checks count them as zero leakage and no view gives
+       their capacitance. The basis for the amount could not be computed.
+     - medium
+     - Each size used is characterized in the circuit simulator from the
+       kit's netlists and models. The amount comes from those figures, and
+       the leakage is stated as an estimate beside the sign-off's power.
+     - ``make spare-decap-char``, which reproduces the committed table, and
+       ``make spare-decap-char-bad``, which fails on decks without models
+       (r26)
+   * - R21
+     - With the spare flip-flops' clocks tied, a fix that uses one moves its
+       clock pin onto a leaf and fails a clock-tree keep. Hung on the leaves
+       instead, they add sinks after the tree and spend skew.
+     - medium
+     - The spare flip-flops' clocks are tied low. The drill connects one to
+       a leaf, names it in its configuration's except, and measures that
+       leaf's skew and slew.
+     - Drill r27: frozen check PASS with one allowed clock-tree change, the
+       leaf's arrival 18.3 ps after the mean and slew 24.5 ps at SS
+   * - R22
+     - The spares held no hold-delay cell, and a drill judged only by the
+       frozen check and the proof would count as qualified with a hold miss.
+     - low
+     - Each cluster has a hold buffer of the flow's hold kind, and the
+       drill's routed result must meet setup and hold at both corners.
+     - Drill r27: without the hold buffer the spare flip-flop missed hold by
+       7.7 ps at FF; with it, setup and hold are met at both corners

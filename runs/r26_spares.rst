@@ -150,3 +150,10 @@ pins, size and obstructions are unchanged.
 Not run: the sign-off command's whole run and release run of
 ``signoff/wseg_spares.toml``, so power and IR drop with decap, the DRC and
 LVS decks, gate-level runs and the sign-off's timing are not yet measured.
+
+Picture
+-------
+
+``runs/wseg_spares.png`` is drawn from r26's final DEF by
+``flow/readme_picture.py``: the units' cells as before, decap left out, and a
+mark on each of the 87 spare clusters.

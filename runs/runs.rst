@@ -283,3 +283,15 @@ decided something is beside this file.
      - 36; none short of tracks
      - 0 router
      - 20,878 (decap aside)
+   * - r27
+     - release 1.1's RTL with ``eco/drill_rtl.patch`` (drill, not released)
+     - metal-only ECO drill on r26's layout (``make spare-drill``): a spare
+       NAND, hold buffer and flip-flop on completion bit 50; proof
+       EQUIVALENT, frozen check PASS with 0 cells added, removed, resized or
+       moved
+     - +30.3 routed, extracted
+     - 0
+     - +6.7 routed (FF), extracted
+     - incremental, 8 nets
+     - 0 router
+     - as r26
