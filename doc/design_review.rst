@@ -247,7 +247,7 @@ what covers it now. A finding whose cover has not yet run is marked as open.
        1.0's database.
      - Testbench run ``lane_refill`` and every other run at each lane count
        from 3 to 10, and the proof of the patched RTL against release 1.0's
-       routed netlist (r22, r23)
+       routed netlist (r22, r23, r25)
    * - R16
      - A command beat with ``hops`` above 0 and no data beat behind it
        (0x00EA1234) left the node as 0x00AA1234, where the interface said

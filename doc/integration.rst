@@ -6,7 +6,8 @@ ASAP7 at 1.175 GHz. You place it in the NIC top as a macro and time it with
 its Liberty models. ``make layout`` builds every view below into
 ``build/pnr/views`` from a clean checkout.
 
-These notes describe release 1.1. Release 1.1 is release 1.0's layout
+These notes describe release 1.1.1. Release 1.1.1 is release 1.1 with the
+ECO's sign-off configuration corrected, and release 1.1 is release 1.0's layout
 (commit 4765c1e, release run r21, SIGNOFF PASS with the release bars) with
 the RTL patched by the functional ECO in ``eco/``. ``make eco-layout`` builds
 its views into ``build/eco/pnr/views``. They are release 1.0's views: the
@@ -14,11 +15,16 @@ DEF, netlist, SPEF, LEF, Liberty and SDC files are the same bytes, and only
 the GDS differs, in its time stamps. Every figure below that names r20 or
 r21 was measured on that layout.
 
-Release 1.1 is not signed off by the sign-off command. Its release run r24
-passed 27 checks and failed only on the frozen check, which stops on a final
-layout equal to its start instead of measuring it (a fault of the command),
-and on the five goals that need that check's figures. The ECO's own byte
-comparison of its DEF and netlist with release 1.0's stands in for it.
+Release 1.1.1 (commit 30c66c9) is signed off: its release run r25 ended
+SIGNOFF PASS with the release bars. Because the ECO's layout is the same
+file as its start, the sign-off's frozen check has nothing to measure on it
+and refuses it, so the ECO's configuration has no frozen table. The byte
+comparison of the ECO's DEF and netlist with release 1.0's (``make
+eco-frozen``) is the record that no cell or wire changed, and the sign-off's
+equivalence checks compare the patched RTL with the layout's netlist.
+Release 1.1 (commit e077fdf) is the same block, but its release run r24
+failed on a frozen table that compared the layout with itself, so it is not
+signed off by the command.
 
 Release 1.1 and the lane count
 ------------------------------

@@ -115,3 +115,10 @@ Not run
 The release run of release 1.1 (``make eco-release``) was not made. With the
 frozen check's tool rows open it cannot end in SIGNOFF PASS under the
 release bars.
+
+Correction
+----------
+
+The frozen check's stop on a layout equal to its start is deliberate, not a
+fault of the command. The ECO's configuration no longer has a frozen table
+(commit 30c66c9, release run r25).

@@ -113,3 +113,12 @@ then 16 checks had passed and none had failed; this is not a result, and
 release 1.0's configuration was last signed off whole by r20 and under the
 release bars by r21. Its configuration, RTL and scripts have not changed
 since.
+
+Correction
+----------
+
+The frozen check refuses a final layout that is the same file as its start
+on purpose, since such a comparison proves nothing; it was not a fault of the
+command, and the rows above were not true tool rows. Commit 30c66c9 takes
+the frozen table and its goals out of the ECO's configuration, and its
+release run r25 ended SIGNOFF PASS.

@@ -271,6 +271,17 @@ decided something is beside this file.
      - 55 before the tree, 47 after; none short of tracks
      - 0 router
      - 20,668 (20,371.1 by the sign-off)
+   * - r25
+     - 30c66c9 (release 1.1.1, release 1.1's sources)
+     - release run of the ECO from a clean checkout (``make eco-release``),
+       its configuration without the frozen table: SIGNOFF PASS, 28 checks
+       pass; record equal to r23's
+     - +34.5 routed, extracted; +42.9 by the sign-off
+     - 0
+     - +7.4 routed (FF), extracted; +7.3 by the sign-off
+     - 55 before the tree, 47 after; none short of tracks
+     - 0 router
+     - 20,668 (20,371.1 by the sign-off)
    * - r26
      - release 1.1's RTL, layout scripts of 1a9cc49 (release 1.2)
      - spare cells and decap on release 1.1's post-tree database (``make

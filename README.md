@@ -13,25 +13,34 @@ The picture is drawn from the final DEF by `flow/readme_picture.py` (`make
 eco-layout`). Each unit's standard cells are shown as a coloured density;
 cells without a unit in their name take the unit of their net neighbours.
 
-**Status: release 1.1 is commit e077fdf (its sources are 7ba3cbf's) and is
-not signed off: its release run r24 (`make eco-release` from a clean checkout
-of e077fdf) ended SIGNOFF FAIL, on the frozen check and the five goals that
-need its figures alone; 27 checks passed.**
+**Status: release 1.1.1 is commit 30c66c9 and is signed off: its release
+run r25 (`make eco-release` from a clean checkout of 30c66c9) ended SIGNOFF
+PASS with the release bars, 28 checks passing, and every own check of the
+ECO passed.**
 Release 1.1 is release 1.0's layout with the fix of the dispatcher's refill
 round robin (design review R15), made as a functional ECO in `eco/`. The
 patched RTL at eight lanes is proven equal to release 1.0's routed netlist,
 so no gate changed, and the ECO's DEF and netlist are byte for byte release
-1.0's. The frozen check of the sign-off command stops on a final layout that
-equals its start instead of measuring it; this is a fault of the command,
-listed as tool rows in `signoff/pending`, and `make eco-frozen` (a byte
-comparison of the ECO's DEF and netlist with release 1.0's) stands in. The
-whole sign-off r23 (`make eco-signoff`, record in `runs/r23_eco_signoff.rst`)
-ended SIGNOFF OPEN with only those rows open, and every own check of the ECO
-passed in its checkout, among them all fifteen testbench runs at each lane
-count from 3 to 10 (record of the ECO in `runs/r22_eco.rst`). The release
-bars take no pending row, so r24 failed on them (`runs/r24_eco_release.rst`),
-and its 21 recorded figures equal r23's. Later commits change only documents
-and records.
+1.0's. Release 1.1.1 has the same sources and layout; only the ECO's
+sign-off configuration changed. A layout that is the same file as its start
+gives the sign-off's frozen check nothing to measure, and the check refuses
+it on purpose, so the configuration has no frozen table and no goals on
+changed cells or rerouted nets. `make eco-frozen` compares the ECO's DEF and
+netlist with release 1.0's byte for byte and is the record that the layout
+did not change, and the sign-off's equivalence, gate-level, bench, mutant
+and coverage checks judge the patched RTL against that layout's netlist
+(record in `runs/r25_eco_release.rst`).
+
+Release 1.1 (commit e077fdf, sources of 7ba3cbf) is not signed off by the
+command: its release run r24 failed on that frozen check and on the five
+goals that need its figures, because its configuration still froze a layout
+against itself (`runs/r24_eco_release.rst`). Every other check passed
+there.
+
+Release 1.2, spare cells and decap on release 1.1's database, is being
+built and is not released: its layout (r26) keeps every start cell in place
+and passes every own check, and the metal-only ECO stage passed its drill
+(r27), but its whole sign-off and release run have not been run.
 
 Release 1.0 is commit 4765c1e, signed off: its release run r21 ended SIGNOFF
 PASS with the release bars (`runs/r21_release.rst`). Its RTL handles only 4
@@ -42,12 +51,12 @@ Closed: timing at both corners in both modes, clocks, the stores' capacity
 freeze with no router violation, the manufacturability rules, the hand-off
 views that the Wainwright-SEG integration notes describe, and in release
 1.1 the lane counts from 3 to 10 and the ring's lone beats and commit point
-(design review R15 to R17). Open: the frozen check of the ECO (a fault of the
-sign-off command, as above), and global routing's overflow against its
+(design review R15 to R17). Open: global routing's overflow against its
 routing reserve, with no edge short of its tracks (the project's own row in
-`signoff/pending`). The layout of both releases is the same, so the figures
-below come from the release run r21, and r23 measured the same values; the
-runs are listed in `runs/runs.rst`; r24 measured the same values again.
+`signoff/pending`), and release 1.2's sign-off (design review R18 and R19
+wait for it). The layout of releases 1.0, 1.1 and 1.1.1 is the same, so the
+figures below come from the release run r21; r23, r24 and r25 measured the
+same values (the record check of r25 found all 21 recorded figures equal to r23's). The runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
@@ -75,9 +84,9 @@ runs are listed in `runs/runs.rst`; r24 measured the same values again.
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r21) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r21) |
 | Bench time | twelve runs in at most 40 s | 33.7 s with the other checks running beside the bench (28.3 s in r20) | sign-off `bench` (r21) |
-| Sign-off | SIGNOFF PASS at both corners | release 1.0: SIGNOFF PASS with the release bars, 28 checks; release 1.1: SIGNOFF FAIL with the release bars, 27 checks pass, the frozen check and five goals fail (tool rows; SIGNOFF OPEN in the whole sign-off r23) | sign-off `--release`, r21 and r24; sign-off, r23 |
+| Sign-off | SIGNOFF PASS at both corners | release 1.0: SIGNOFF PASS with the release bars, 28 checks; release 1.1.1: SIGNOFF PASS with the release bars, 28 checks; release 1.1: SIGNOFF FAIL with the release bars, the frozen check and five goals on a layout frozen against itself | sign-off `--release`, r21, r25 and r24 |
 | Lane counts (release 1.1) | `LANES` 3 to 10 | 120 of 120 testbench runs pass, the new `lane_refill`, `lone_beat` and `ring_commit` among them; release 1.0's RTL fails `lane_refill` at 3 lanes | r23, `make eco-lanes`, `make eco-unpatched` |
-| Gate change of the ECO (release 1.1) | none at eight lanes | patched RTL EQUIVALENT to release 1.0's routed netlist with `scan_en` at 0; the ECO's DEF and netlist byte for byte release 1.0's | r23, `make eco-equivalence`, `make eco-frozen` |
+| Gate change of the ECO (release 1.1, 1.1.1) | none at eight lanes | patched RTL EQUIVALENT to release 1.0's routed netlist with `scan_en` at 0; the ECO's DEF and netlist byte for byte release 1.0's | r25, `make eco-equivalence`, `make eco-frozen` |
 
 The global router keeps a quarter of each layer's tracks for detailed
 routing, and leaves overflow against that reduced capacity at the mouths of
@@ -123,13 +132,13 @@ c9e0b72) name design review items R11 to R14 and D1 to D7.
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `wseg` |
-| `eco/` | release 1.1: the patch of the RTL and testbench, its make rules and its design file |
+| `eco/` | release 1.1: the patch of the RTL and testbench, its make rules and its design file; the metal-only drill's RTL patch, netlist change and design file |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/` | self-checking testbench (`wseg_tb`) written from the interface specification |
 | `model/` | Python reference model of the interface specification |
 | `murphi/` | Murphi models of message ordering and the context pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes, the layout's functional constraints with `scan_en` free, and the dispatcher synthesized alone |
-| `flow/` | layout scripts (OpenROAD commands) and their make rules |
+| `flow/` | layout scripts (OpenROAD commands) and their make rules, release 1.2's spare, decap and metal-only ECO stages among them |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
@@ -180,9 +189,14 @@ from a clean checkout; the whole sign-off is not part of CI. Other targets:
 | `make eco-check` | release 1.1 in CI: the patch applies, `lane_refill` passes at 3 and 6 lanes and fails on release 1.0's RTL at 3, and the patched RTL at eight lanes is proven equal to the routed netlist |
 | `make eco-lanes` | every testbench run, the three new ones included, at each lane count from 3 to 10, into `build/eco/lanes` |
 | `make eco-layout` | the proof, then the ECO database, GDS, views and README picture from release 1.0's, into `build/eco/pnr` |
-| `make eco-frozen` | the ECO's DEF and netlist against release 1.0's, byte for byte (`ECO_FROZEN_FAULT=1` for a bad copy) |
+| `make eco-frozen` | the ECO's DEF and netlist against release 1.0's, byte for byte, the record that the ECO changed no cell or wire (`ECO_FROZEN_FAULT=1` for a bad copy) |
 | `make eco-signoff` | the ECO's whole sign-off (`signoff/wseg_eco.toml`) and its own checks, into `build/signoff-eco` |
-| `make eco-release` | the ECO's sign-off with the release bars, into `build/signoff-eco-release` |
+| `make eco-release` | the ECO's sign-off with the release bars, into `build/signoff-eco-release`, then its own checks |
+| `make spare-layout` | release 1.2: spare clusters and decap on release 1.1's post-tree database, routed to GDS and views in `build/spares/pnr` |
+| `make spare-own-checks` | release 1.2: the decap characterization (and its bad decks) and every own check of its layout |
+| `make spare-signoff`, `make spare-release` | release 1.2's whole sign-off (`signoff/wseg_spares.toml`) or release run, then its own checks |
+| `make spare-decap-plan` | the decap targets by region from a sign-off power report of release 1.1 (`SPARE_POWER_TABLE`) |
+| `make spare-drill`, `make spare-drill-bad` | the metal-only ECO drill on release 1.2's layout, outside CI, and its proof on a wrong netlist, which must fail |
 | `make refcheck` | the testbench against the reference model on `tests/cases` |
 | `make model` | Murphi models, outside CI (needs Debian's `rumur`) |
 
@@ -194,7 +208,9 @@ committed files.
 
 The project needs the `signoff` command, which is the project's sign-off,
 and Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, `patch` and
-the DejaVu fonts (for the README picture). The synthesis, layout,
+the DejaVu fonts (for the README picture). Release 1.2's decap
+characterization needs ngspice with the kit's compiled BSIM-CMG model, and
+is not part of CI. The synthesis, layout,
 simulation and equivalence tools, their versions and the step that each runs
 are listed in `tools/README.rst`. `scripts/install_deps.sh` installs the
 Debian packages that the checks use and checks that the rest is present.
