@@ -392,6 +392,13 @@ near it, which adds one sink after the tree, so the clock script measures
 that leaf's skew and slew on the changed layout. A fix between nearby
 registers that needs hold delay takes the cluster's hold buffer (R22).
 
+The metal-only ECO stage takes such a fix written as connections
+(``eco_connect INSTANCE PIN NET``) on the final database, refuses any change
+of a cell, and routes only the touched nets again. The proof compares the
+changed netlist with the changed RTL, with the spare flip-flop paired by name
+to the new register. The drill r27 qualified the stage with a NAND, a hold
+buffer and a flip-flop of one cluster.
+
 Decap
 ~~~~~
 
