@@ -165,13 +165,12 @@ tree, SLVT share, outline, manufacturing rules, timing models against flat
 timing), the scan shift through every
 chain, the four-state run and the equivalence of the routed netlist, the
 early sign-off on the placed DEF, and the release 1.1 ECO's short checks
-(`make eco-check`). It took 44 minutes (2,649 s) from a fresh clone with an
-empty HOME on 15 cores at commit 5f6e384, with other runs sharing the
-machine (release 1.1.1's own checks for its first 12 minutes, and a partial
-sign-off of release 1.2 throughout). Every stage took 25 to 50% longer than
-in the 34 minutes (2,027 s) at dfb7543, and no step that CI runs changed
-between the two commits beyond an option of the clock check that CI does
-not use, so the load accounts for the growth.
+(`make eco-check`). It took 42 minutes (2,521 s) from a fresh clone with an
+empty HOME on 15 cores at commit 6b6eb70 on an otherwise idle machine, and
+44 minutes at 5f6e384 with other runs beside it; it took 34 minutes
+(2,027 s) at dfb7543. The work is the same at these commits, but every step
+ran 15 to 25% longer, the testbench's own runs too (50 s against 41 s), so
+the growth is the machine's speed, not the project's.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
