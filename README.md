@@ -170,7 +170,7 @@ empty HOME on 15 cores at commit 6b6eb70 on an otherwise idle machine, and
 44 minutes at 5f6e384 with other runs beside it; it took 34 minutes
 (2,027 s) at dfb7543. The work is the same at these commits, but every step
 ran 15 to 25% longer, the testbench's own runs too (50 s against 41 s), so
-the growth is the machine's speed, not the project's.
+the growth points to the machine's speed rather than to the project.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
