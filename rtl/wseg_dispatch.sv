@@ -273,14 +273,20 @@ module wseg_dispatch
 
   assign refill_ready = list_valid_q & lane_room & ~refill;
 
-  // The lane number wraps as an unsigned count. A size cast of a signed sum
-  // stays signed, and lanes 4 to 7 then read as negative indexes.
+  // The lane number wraps at LANES, which need not be a power of two. The
+  // sum is taken in an unsigned int, because a size cast of a signed sum
+  // stays signed and lanes 4 to 7 then read as negative indexes.
   always_comb begin
+    int unsigned sum;
     logic [LANE_BITS-1:0] lane;
     refill_choice = '0;
     refill_found = 1'b0;
     for (int step = 1; step <= LANES; step++) begin
-      lane = refill_turn_q + LANE_BITS'(unsigned'(step));
+      sum = int'(refill_turn_q) + unsigned'(step);
+      if (sum >= unsigned'(LANES)) begin
+        sum = sum - unsigned'(LANES);
+      end
+      lane = LANE_BITS'(sum);
       if (!refill_found && refill_ready[lane]) begin
         refill_found = 1'b1;
         refill_choice = lane;

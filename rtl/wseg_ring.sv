@@ -190,9 +190,22 @@ module wseg_ring #(
   logic        forward_command;
   logic        forward_data;
 
+  logic        next_forwarded;
+  logic        out_free;
+
   assign forward_command  = is_command && forward_now;
   assign forward_data     = is_data && forward_frame;
   assign response_command = {1'b1, req_write, resp_status, 6'd0, req_reserved, req_address};
+
+  // The beat that ring_in transfers on this edge is a data beat when the input
+  // register holds a command beat, and a command beat otherwise. A data beat
+  // is forwarded when its command is, and that command is forwarded now; a
+  // command beat, lone or not, is forwarded when it is a response or has hops
+  // left. The response's command beat starts only when neither this edge nor
+  // the next forwards a beat, so that its data beat follows it at once.
+  assign next_forwarded = ring_in_valid && !is_command
+                       && (ring_in_data[31] || ring_in_data[27:22] != 6'd0);
+  assign out_free       = !forward_command && !forward_data;
 
   always_ff @(posedge ring_clk) begin
     if (!reset_q) begin
@@ -203,10 +216,10 @@ module wseg_ring #(
     end else begin
       if ((start_data && !is_context) || answer || abort) begin
         send_command <= 1'b1;
-      end else if (!forward_command && !forward_data && send_command) begin
+      end else if (out_free && !next_forwarded && send_command) begin
         send_command <= 1'b0;
         send_data    <= 1'b1;
-      end else if (!forward_command && !forward_data && send_data) begin
+      end else if (out_free && send_data) begin
         send_data <= 1'b0;
       end
 
@@ -216,7 +229,7 @@ module wseg_ring #(
       end else if (forward_data) begin
         out_valid <= 1'b1;
         out_data  <= in_data;
-      end else if (send_command) begin
+      end else if (send_command && !next_forwarded) begin
         out_valid <= 1'b1;
         out_data  <= response_command;
       end else if (send_data) begin
