@@ -191,20 +191,22 @@ module wseg_ring #(
   logic        forward_data;
 
   logic        next_forwarded;
+  logic        after_lone;
   logic        out_free;
 
   assign forward_command  = is_command && forward_now;
   assign forward_data     = is_data && forward_frame;
   assign response_command = {1'b1, req_write, resp_status, 6'd0, req_reserved, req_address};
 
-  // The beat that ring_in transfers on this edge is a data beat when the input
-  // register holds a command beat, and a command beat otherwise. A data beat
-  // is forwarded when its command is, and that command is forwarded now; a
-  // command beat, lone or not, is forwarded when it is a response or has hops
-  // left. The response's command beat starts only when neither this edge nor
-  // the next forwards a beat, so that its data beat follows it at once.
+  // Start the response's command beat only where its data beat can follow at
+  // once and no forwarded lone beat precedes it. The beat that ring_in
+  // transfers on this edge is forwarded next when it is a command beat (the
+  // input register holds no command) that is a response or has hops left. A
+  // command beat forwarded on the last edge was lone when no data beat
+  // followed it, and a beat right behind it would pair with it downstream.
   assign next_forwarded = ring_in_valid && !is_command
                        && (ring_in_data[31] || ring_in_data[27:22] != 6'd0);
+  assign after_lone     = forward_frame && !in_valid;
   assign out_free       = !forward_command && !forward_data;
 
   always_ff @(posedge ring_clk) begin
@@ -216,7 +218,7 @@ module wseg_ring #(
     end else begin
       if ((start_data && !is_context) || answer || abort) begin
         send_command <= 1'b1;
-      end else if (out_free && !next_forwarded && send_command) begin
+      end else if (out_free && !next_forwarded && !after_lone && send_command) begin
         send_command <= 1'b0;
         send_data    <= 1'b1;
       end else if (out_free && send_data) begin
@@ -229,7 +231,7 @@ module wseg_ring #(
       end else if (forward_data) begin
         out_valid <= 1'b1;
         out_data  <= in_data;
-      end else if (send_command && !next_forwarded) begin
+      end else if (send_command && !next_forwarded && !after_lone) begin
         out_valid <= 1'b1;
         out_data  <= response_command;
       end else if (send_data) begin
