@@ -11,7 +11,8 @@ create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 source [file join [file dirname [info script]] wseg_common.tcl]
 source [file join [file dirname [info script]] wseg_func_ports.tcl]
 
-# Leave the scan enable out of setup. Its ring_clk input delay falls under the
-# one-period bound from ring_clk to core_clk and can never meet it. Shift mode
-# judges its setup at 10 ns, and only its hold matters here.
+# Leave the scan enable out of setup. It changes only between shift and
+# capture, which run at the shift clocks' 10 ns, and the shift mode times its
+# setup there. At these periods its ring_clk input delay falls under the
+# one-period bound from ring_clk to core_clk and could never meet it.
 set_false_path -setup -from [get_ports scan_en]

@@ -4,10 +4,10 @@
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 
-# Hold the scan enable high in shift mode, so that the chains through SI are
-# timed and every clock gate is held open by its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
+# Leave the scan enable free. A constant 1 on it makes the timer disable the
+# clock gates' CLK to GCLK arcs, which leaves every gated register without a
+# clock, and the enable itself must be timed, since it changes between shift
+# and capture. With it free, both the SI and the D paths are timed.
 source [file join [file dirname [info script]] wseg_common.tcl]
 
 # core_clk interfaces

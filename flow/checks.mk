@@ -13,16 +13,16 @@ ifndef run_router
 include tools/pnr.mk
 endif
 
-LAYOUT_CHECKS = clock-check vt-check outline-check rule-check views-check
+LAYOUT_CHECKS = clock-check vt-check outline-check rule-check views-check mode-check
 
-.PHONY: layout-checks layout-checks-bad $(LAYOUT_CHECKS)
+.PHONY: layout-checks layout-checks-bad mode-check-bad $(LAYOUT_CHECKS)
 
 # Run every check, each one even when another fails
 # A failed item passes only where signoff/pending lists it, and a listed item
 # that no longer fails is a fault too.
 PENDING ?= signoff/pending
 layout-checks:
-	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt lef_rules.rpt wseg_rules.rpt views_slow.rpt views_fast.rpt)
+	@rm -f $(addprefix $(CHECK_DIR)/,clocks.rpt vt.rpt outline.rpt rules.rpt gds_rules.rpt lef_rules.rpt wseg_rules.rpt views_slow.rpt views_fast.rpt mode_func.rpt mode_shift.rpt)
 	@status=0; for check in $(LAYOUT_CHECKS); do \
 	  $(MAKE) --no-print-directory -f flow/checks.mk $$check; \
 	  $(PYTHON) scripts/check_pending.py --check $$check --reports $(CHECK_DIR) --pending $(PENDING) || status=1; \
@@ -91,6 +91,24 @@ views-check:
 	  else tail -20 $(CHECK_DIR)/views_flat_$$corner.log $(CHECK_DIR)/views_$$corner.log; fi; \
 	done; exit $$status
 
+# Count the registers that each mode clocks, and the scan enable's timed paths
+# The open timer runs it, since it disables a clock gate's CLK to GCLK arcs
+# under a constant test enable as the sign-off's timer does. MODE_SHIFT_SDC
+# names another shift constraint file, for a bad copy.
+MODE_SHIFT_SDC ?= constraints/wseg_shift.sdc
+MODE_NETLIST ?= $(PNR_DIR)/wseg.final.v
+mode-check:
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/mode_func.rpt $(CHECK_DIR)/mode_shift.rpt
+	@status=0; for mode in func shift; do \
+	  sdc=$$( [ $$mode = shift ] && echo $(MODE_SHIFT_SDC) || echo constraints/wseg_func.sdc ); \
+	  echo "mode-check: $$mode mode, $$sdc on $(MODE_NETLIST), log in $(CHECK_DIR)/mode_$$mode.log"; \
+	  MODE_NAME=$$mode MODE_SDC=$$sdc MODE_NETLIST=$(MODE_NETLIST) CHECK_DIR=$(CHECK_DIR) \
+	    sta -no_splash -exit scripts/check_modes.tcl > $(CHECK_DIR)/mode_$$mode.log 2>&1 || status=1; \
+	  if [ -f $(CHECK_DIR)/mode_$$mode.rpt ]; then cat $(CHECK_DIR)/mode_$$mode.rpt; \
+	  else grep -v '^Warning' $(CHECK_DIR)/mode_$$mode.log | tail -20; status=1; fi; \
+	done; exit $$status
+
 # $(call expect_failure,TARGET,FOLDER)
 # TARGET must fail on the bad copy in FOLDER, and its reports there must hold
 # every line of FOLDER/expected.txt.
@@ -154,3 +172,22 @@ layout-checks-bad:
 	  ln -sf $(abspath $(PNR_DIR))/$$file $(BAD_DIR)/views/$$file; done
 	@printf 'FAIL model_slow\ndesc0_valid flat\n' > $(BAD_DIR)/views/expected.txt
 	@$(call expect_failure,views-check,$(BAD_DIR)/views)
+	@$(MAKE) --no-print-directory -f flow/checks.mk mode-check-bad
+
+# Run the mode check on shift constraints that hold the scan enable at 1
+mode-check-bad:
+	@rm -rf $(BAD_DIR)/modes
+	@echo "bad copy for mode-check: the shift constraints with the scan enable held at 1 on its port"
+	@mkdir -p $(BAD_DIR)/modes
+	@cp constraints/wseg_common.tcl $(BAD_DIR)/modes/
+	@sed 's/^source .*wseg_common.tcl.*$$/set_case_analysis 1 [get_ports scan_en]\n&/' constraints/wseg_shift.sdc \
+	  > $(BAD_DIR)/modes/wseg_shift.sdc
+	@grep -q '^set_case_analysis 1 \[get_ports scan_en\]' $(BAD_DIR)/modes/wseg_shift.sdc \
+	  || { echo "mode-check: could not write the bad shift constraints"; exit 1; }
+	@printf 'FAIL clocked_registers_shift scan_en_timed_shift\n' > $(BAD_DIR)/modes/expected.txt
+	@if $(MAKE) --no-print-directory -f flow/checks.mk mode-check CHECK_DIR=$(BAD_DIR)/modes \
+	  MODE_NETLIST=$(MODE_NETLIST) MODE_SHIFT_SDC=$(BAD_DIR)/modes/wseg_shift.sdc > $(BAD_DIR)/modes/check.out 2>&1; then \
+	  echo "mode-check passed a bad input"; exit 1; fi
+	@grep -qF "$$(cat $(BAD_DIR)/modes/expected.txt)" $(BAD_DIR)/modes/mode_shift.rpt \
+	  || { echo "mode-check failed, but not with '$$(cat $(BAD_DIR)/modes/expected.txt)'"; tail -20 $(BAD_DIR)/modes/check.out; exit 1; }
+	@echo "mode-check failed on the bad copy as it must: $$(grep -h '^\(FAIL\|unclocked_register_pins\)' $(BAD_DIR)/modes/mode_shift.rpt | tr '\n' ' ')"

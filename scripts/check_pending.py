@@ -11,6 +11,7 @@ REPORTS = {
     "outline-check": ["outline.rpt"],
     "rule-check": ["rules.rpt", "gds_rules.rpt", "lef_rules.rpt", "wseg_rules.rpt"],
     "views-check": ["views_slow.rpt", "views_fast.rpt"],
+    "mode-check": ["mode_func.rpt", "mode_shift.rpt"],
 }
 
 
