@@ -92,9 +92,9 @@ views-check:
 	done; exit $$status
 
 # Count the registers that each mode clocks, and the scan enable's timed paths
-# The open timer runs it, since it disables a clock gate's CLK to GCLK arcs
-# under a constant test enable as the sign-off's timer does. MODE_SHIFT_SDC
-# names another shift constraint file, for a bad copy.
+# The open timer runs it, because under a constant test enable it disables a
+# clock gate's CLK to GCLK arcs, where the router's timer keeps one of them.
+# MODE_SHIFT_SDC names another shift constraint file, for a bad copy.
 MODE_SHIFT_SDC ?= constraints/wseg_shift.sdc
 MODE_NETLIST ?= $(PNR_DIR)/wseg.final.v
 mode-check:
