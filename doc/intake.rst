@@ -323,8 +323,11 @@ A forwarded frame goes from the input register to the output register, so each
 beat leaves two cycles after it entered. A request with ``hops`` above 0 leaves
 with ``hops`` decremented, and a response leaves unchanged. The output register
 is masked while the registered reset is low, and holds 0 while it is not
-valid. The node's own response frame goes out in the first two cycles in which
-no frame is forwarded.
+valid. The node's own response frame goes out in the first two consecutive
+cycles in which no beat is forwarded, and not in the cycle right after a
+forwarded lone beat. The node starts the command beat only when the beat that
+``ring_in`` transfers on the same edge will not be forwarded, because that
+beat would leave next.
 
 .. list-table::
    :header-rows: 1

@@ -504,7 +504,9 @@ Node behaviour
 - A response copies the request's reserved bits [21:16]. It carries the
   written data for a write that was done, and 0 when refused or aborted.
 - When a forwarded frame and the node's own response are due at once, the
-  forwarded frame goes first.
+  forwarded frame goes first. The response's two beats leave in consecutive
+  cycles, and never in the cycle right after a forwarded lone beat, with
+  which they would form a frame.
 
 Register map
 ~~~~~~~~~~~~
