@@ -414,7 +414,8 @@ accepted messages without a slot:
    * - Messages offered back to back
      - Accepted without a slot when both readies stay low
    * - Read responses, or work requests without SGEs (one beat)
-     - 4 read responses, 3 work requests
+     - 4, or 3 when a context bank conflict delayed the message behind the
+       waiting one
    * - Work requests of two beats (1 to 4 SGEs)
      - 2
    * - Work requests of three beats or more
