@@ -388,9 +388,11 @@ order of these edges.
   lanes to one port, so the other port keeps at least one lane and gets at
   least one descriptor every eight cycles while its messages are taken in.
   Both inputs are in-order streams shared by the two ports, and the stalled
-  port's messages keep their slots. Both inputs stop as soon as the oldest
+  port's messages keep their slots. The intake stops as soon as the oldest
   message that has no slot yet finds its store full, whichever port it is
-  for, and they stay stopped until the stalled port resumes (see Capacity).
+  for, and stays stopped until the stalled port resumes. Each ready falls
+  once its own input registers are full, and up to two messages of the other
+  kind are still accepted and wait behind it (see Capacity).
 
 Capacity
 --------
@@ -404,15 +406,16 @@ order of ports and QPs, so only the slots limit what is accepted.
 
 A message takes its slot in the intake, a few cycles after its acceptance.
 When no slot of its kind is free, the intake stops with that message and
-every message accepted after it, and ``wr_ready`` and ``rr_ready`` fall
-once the input registers behind it are full. The intake then holds a few
-accepted messages without a slot:
+every message accepted after it. Each ready falls once its own input
+registers are full, and up to two messages of the other kind are still
+accepted and wait behind it. The intake then holds a few accepted messages
+without a slot:
 
 .. list-table::
    :header-rows: 1
 
    * - Messages offered back to back
-     - Accepted without a slot when both readies stay low
+     - Accepted without a slot when the offered input's ready stays low
    * - Read responses, or work requests without SGEs (one beat)
      - 4, or 3 when a context bank conflict delayed the message behind the
        waiting one
@@ -423,8 +426,8 @@ accepted messages without a slot:
 
 For example, with ``desc1_ready`` low and only port-1 messages of several
 segments each, ``wr_ready`` stays low once 258 work requests of two beats are
-accepted and not fully cut. With read responses of several segments, both
-readies stay low once 128 + (``LANES`` - 1) + 4 are accepted: 128 in slots,
+accepted and not fully cut. With read responses of several segments,
+``rr_ready`` stays low once 128 + (``LANES`` - 1) + 4 are accepted: 128 in slots,
 ``LANES`` - 1 in the port's lanes and 4 in the intake, so 139 at eight
 lanes. The intake starts again in acceptance order as soon as
 a slot of the waiting message's kind is freed. A message for a disabled QP
