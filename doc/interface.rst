@@ -426,8 +426,8 @@ without a slot:
 
 For example, with ``desc1_ready`` low and only port-1 messages of several
 segments each, ``wr_ready`` stays low once 258 work requests of two beats are
-accepted and not fully cut. With read responses of several segments,
-``rr_ready`` stays low once 128 + (``LANES`` - 1) + 4 are accepted: 128 in slots,
+accepted and not fully cut. With read responses of several segments on
+``LANES`` - 1 QPs or more, ``rr_ready`` stays low once 128 + (``LANES`` - 1) + 4 are accepted: 128 in slots,
 ``LANES`` - 1 in the port's lanes and 4 in the intake, so 139 at eight
 lanes. The intake starts again in acceptance order as soon as
 a slot of the waiting message's kind is freed. A message for a disabled QP
