@@ -575,7 +575,7 @@ Context accesses go through the core. While the core is in reset, or clearing
 contexts after it, a context access is held and not answered. It completes
 once ``STATUS`` core ready is 1. If the core reset asserts while a context
 access is held or under way, the response has status 2 (aborted) and the
-access may or may not have taken effect. A core reset that asserts less than
+clear leaves no effect of it. A core reset that asserts less than
 10 ``core_clk`` cycles after the previous one was released may act as part of
 it: an access held by the first is then completed after the second clear
 instead of aborted. ``ID`` and ``STATUS`` are answered by the ring node
