@@ -615,6 +615,9 @@ first ``core_clk`` edge that samples it low.
   ``STATUS`` core ready rises at the same time, as seen through the ring.
 - The ring node is not reset. A context access in progress is answered with
   status 2.
+- The first ``wr_*`` beat after a core reset is taken as a header, so the
+  source restarts at a header beat and may withdraw, from E0 on, a beat that
+  was not transferred.
 
 Ring reset
 ~~~~~~~~~~
