@@ -13,7 +13,9 @@ Ports
 Every data interface is valid/ready. A transfer happens on a rising
 ``core_clk`` edge at which valid and ready are both high. Valid, once
 asserted, is held with stable data until the transfer, and ready may depend
-on nothing combinational from the same interface's valid.
+on nothing combinational from the same interface's valid. A figure of N
+cycles after an edge means that the signal is sampled on the N-th edge after
+it.
 
 .. list-table::
    :header-rows: 1
