@@ -626,8 +626,9 @@ Ring reset
 
 ``ring_rst_n`` must stay low for at least 4 ``ring_clk`` cycles.
 
-- While it is low, ``ring_out_valid`` is low, ring beats are ignored, and a
-  frame in progress is lost.
+- ``ring_out_valid`` is low from the edge after the first one that samples
+  ``ring_rst_n`` low; a beat transferred on that first edge counts. While it
+  is low, ring beats are ignored, and a frame in progress is lost.
 - A context access that is committed (see Context) is completed in the core,
   and its response is not sent. One that is not yet committed, in the node,
   in the crossing or waiting in the intake, is dropped without effect and
