@@ -614,7 +614,8 @@ first ``core_clk`` edge that samples it low.
 - After the first edge that samples ``core_rst_n`` high, the block clears all
   1,024 contexts in 256 cycles and then raises ``wr_ready`` and ``rr_ready``,
   at most 260 cycles after that edge. A beat presented earlier simply waits.
-  ``STATUS`` core ready rises at the same time, as seen through the ring.
+  ``STATUS`` core ready shows the core as it was up to three ``ring_clk``
+  cycles before the edge that takes the request's data beat.
 - The ring node is not reset. A context access in progress is answered with
   status 2.
 - The first ``wr_*`` beat after a core reset is taken as a header, so the
