@@ -531,7 +531,8 @@ Register map
    * - 0x0001
      - ``STATUS``
      - read
-     - [0] core ready (out of reset and contexts cleared), [11:8] ``LANES``
+     - [0] core ready (out of reset and contexts cleared), [11:8] ``LANES``,
+       other bits read 0
    * - 0x1000 + 4q + w
      - ``CONTEXT[q]`` word w
      - read, write
