@@ -478,7 +478,7 @@ Command beat
      - nodes to pass before the target
    * - [29:28]
      - ``status``
-     - in a response: 0 done, 1 refused, 2 aborted
+     - in a response: 0 done, 1 refused, 2 aborted; ignored in a request
    * - [30]
      - ``write``
      - 1 write, 0 read
