@@ -487,7 +487,7 @@ Command beat
      - 1 in a response frame
 
 The data beat carries the write data of a write request, and the read data
-(or the written data) of a response.
+(or the written data) of a response, and is ignored in a read request.
 
 Node behaviour
 ~~~~~~~~~~~~~~
