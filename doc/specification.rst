@@ -144,7 +144,11 @@ with the registers. Skew is at most 60 ps at every corner.
 
 Each lane and each port's output stage has its own clock gate, enabled while
 it holds work. Synthesis may add data-enable gates. The test enable of every
-gate is ``scan_en``.
+gate is ``scan_en``. The shift mode's constraints leave ``scan_en`` free
+rather than at 1, because a constant on a gate's test enable makes the timer
+drop the gate's clock arcs and every register behind it. Both modes then
+clock every register, and ``scan_en`` is timed in shift mode at 10 ns with a
+fifth of the period as its input budget.
 
 Both resets are synchronous to their own clock and timed like the interface
 beside them. ``core_rst_n`` is registered at the pin and spread through a
@@ -312,8 +316,10 @@ workload's power, with every SRAM counted at 1.5 mW.
 Spare cells and decap
 ---------------------
 
-Release 1.2 adds spare cells and decap to release 1.1's database at the
-stage after the clock tree, so that a later logic fix can be made in metal
+Release 1.2 is a plan that was built and drilled but not released. Its
+stages (``flow/spares.mk``) run at commit c46e507 on release 1.1's database,
+and are outside the build of later releases. It adds spare cells and decap
+to release 1.1's database at the stage after the clock tree, so that a later logic fix can be made in metal
 alone and the supply has charge beside the cells that draw it. The logic,
 the placement of every start cell, the clock tree, the pins and the outline
 stay as they are. Every start cell is locked through release 1.2's stages,

@@ -50,7 +50,6 @@ reason = "request and acknowledge of the four-phase ring handshake, and the inta
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n_q"]
-modes = ["func"]
 reason = "the registered core reset clears the ring side of the crossing through a synchroniser of its own"
 
 [[crossing]]

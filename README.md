@@ -131,20 +131,21 @@ c9e0b72) name design review items R11 to R14 and D1 to D7.
 
 | Folder | Contents |
 | --- | --- |
-| `rtl/` | SystemVerilog RTL of release 1.0, one module per file, top `wseg` |
-| `eco/` | release 1.1: the patch of the RTL and testbench, its make rules and its design file; the metal-only drill's RTL patch, netlist change and design file |
+| `rtl/` | SystemVerilog RTL, one module per file, top `wseg` |
+| `eco/` | release 1.1's patch, make rules and design file, and the metal-only drill's patches and design file, which run at commit c46e507 and are outside the build |
 | `macros/` | behavioural models of the three SRAM macros |
 | `tb/` | self-checking testbench (`wseg_tb`) written from the interface specification |
 | `model/` | Python reference model of the interface specification |
 | `murphi/` | Murphi models of message ordering and the context pipeline |
 | `constraints/` | SDC for the `func` and `shift` modes, the layout's functional constraints with `scan_en` free, and the dispatcher synthesized alone |
-| `flow/` | layout scripts (OpenROAD commands) and their make rules, release 1.2's spare, decap and metal-only ECO stages among them |
+| `flow/` | layout scripts (OpenROAD commands) and their make rules; the spare, decap and metal-only ECO stages of release 1.2 (`flow/spares.mk`) run at commit c46e507 and are outside the build |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
 | `scripts/` | the project's own checks |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `doc/` | specification, interface, microarchitecture, models, design review and integration notes |
 | `runs/` | run table and records |
 | `tests/cases/` | case files written for this project |
+| `tests/faults/` | a deliberate fault for `make ring-unfixed` |
 
 Start with `doc/specification.rst` for the plan and `doc/interface.rst` for
 what the ports and registers do.
@@ -180,8 +181,9 @@ from a clean checkout; the whole sign-off is not part of CI. Other targets:
 | `make synth` | synthesis into `build/syn` |
 | `make equivalence` | equivalence of the synthesized netlist with the RTL |
 | `make layout` | floorplan to routed database, ECO stage, GDS, pictures and hand-off views into `build/pnr` |
-| `make layout-checks` | clock tree, SLVT share, outline and manufacturing rules (with the rule report, `wseg_rules.rpt` among the views) on the layout, and the timing models against flat timing (`make views-check`) |
-| `make layout-checks-bad` | each layout check on a bad copy of its input, where it must fail |
+| `make build/pnr/wseg.readme.png` | the README picture from the final DEF |
+| `make layout-checks` | clock tree, SLVT share, outline and manufacturing rules (with the rule report, `wseg_rules.rpt` among the views) on the layout, the timing models against flat timing (`make views-check`), and the registers clocked in each mode with the timed paths from `scan_en` (`make mode-check`) |
+| `make layout-checks-bad` | each layout check on a bad copy of its input, where it must fail (`make mode-check-bad` for the mode check alone) |
 | `make -f tools/synth.mk synth-dispatch` | the dispatcher alone at SS, into `build/syn-dispatch` |
 | `make scan-shift` | shift a pattern through every scan chain of the routed netlist |
 | `make xcheck`, `make xcheck-gates` | four-state run of the RTL and of the routed netlist through both resets |
@@ -189,17 +191,9 @@ from a clean checkout; the whole sign-off is not part of CI. Other targets:
 | `make signoff` | the whole sign-off (four cores) and every own check, into `build/signoff`; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make release` | the sign-off with the release bars, into `build/signoff-release`; it compares its figures with `runs/signoff.csv`, so that record must come from a whole sign-off of the same layout |
 | `make early` | early sign-off on the placed DEF |
-| `make eco-check` | release 1.1 in CI: the patch applies, `lane_refill` passes at 3 and 6 lanes and fails on release 1.0's RTL at 3, and the patched RTL at eight lanes is proven equal to the routed netlist |
-| `make eco-lanes` | every testbench run, the three new ones included, at each lane count from 3 to 10, into `build/eco/lanes` |
-| `make eco-layout` | the proof, then the ECO database, GDS, views and README picture from release 1.0's, into `build/eco/pnr` |
-| `make eco-frozen` | the ECO's DEF and netlist against release 1.0's, byte for byte, the record that the ECO changed no cell or wire (`ECO_FROZEN_FAULT=1` for a bad copy) |
-| `make eco-signoff` | the ECO's whole sign-off (`signoff/wseg_eco.toml`) and its own checks, into `build/signoff-eco` |
-| `make eco-release` | the ECO's sign-off with the release bars, into `build/signoff-eco-release`, then its own checks |
-| `make spare-layout` | release 1.2: spare clusters and decap on release 1.1's post-tree database, routed to GDS and views in `build/spares/pnr` |
-| `make spare-own-checks` | release 1.2: the decap characterization (and its bad decks) and every own check of its layout |
-| `make spare-signoff`, `make spare-release` | release 1.2's whole sign-off (`signoff/wseg_spares.toml`) or release run, then its own checks |
-| `make spare-decap-plan` | the decap targets by region from a sign-off power report of release 1.1 (`SPARE_POWER_TABLE`) |
-| `make spare-drill`, `make spare-drill-bad` | the metal-only ECO drill on release 1.2's layout, outside CI, and its proof on a wrong netlist, which must fail |
+| `make lanes` | every testbench run, `lane_refill`, `lone_beat`, `ring_commit` and `ring_collide` included, at each lane count from 3 to 10, into `build/lanes` |
+| `make ring-unfixed` | the `ring_collide` run on a ring node with `tests/faults/ring_split.patch`, where it must fail |
+| `make ring-check` | the four newer runs at 3 and 8 lanes, and `make ring-unfixed` (in CI) |
 | `make refcheck` | the testbench against the reference model on `tests/cases` |
 | `make model` | Murphi models, outside CI (needs Debian's `rumur`) |
 
@@ -211,9 +205,7 @@ committed files.
 
 The project needs the `signoff` command, which is the project's sign-off,
 and Verilator, Yosys, OpenROAD, KLayout, Python 3 with NumPy, `patch` and
-the DejaVu fonts (for the README picture). Release 1.2's decap
-characterization needs ngspice with the kit's compiled BSIM-CMG model, and
-is not part of CI. The synthesis, layout,
+the DejaVu fonts (for the README picture). The synthesis, layout,
 simulation and equivalence tools, their versions and the step that each runs
 are listed in `tools/README.rst`. `scripts/install_deps.sh` installs the
 Debian packages that the checks use and checks that the rest is present.
