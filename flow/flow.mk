@@ -18,7 +18,7 @@ LAYOUT_SDC = constraints/wseg_layout.sdc
 LAYOUT_SDC_FILES = $(LAYOUT_SDC) constraints/wseg_common.tcl constraints/wseg_func_ports.tcl
 SETUP = flow/setup.tcl flow/rules.tcl tools/pnr.mk
 
-FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl \
+FLOORPLAN_INPUTS = $(SETUP) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins.csv flow/pdn.tcl \
   $(wildcard flow/scan_swap.tcl) $(PNR_NETLIST) $(SDC_FILES)
 PLACE_INPUTS = $(SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_FILES) \
   $(PNR_DIR)/wseg.floorplan.odb
