@@ -116,4 +116,11 @@ capacity less the routing reserve, at the mouths of the macro channels and
 at the east edge's descriptor pins, where release 1.0's were. The README
 picture (``runs/wseg_layout.png``) is drawn from r28's final DEF.
 
-Not run here: the sign-off (r29) and the release run.
+The abstract has release 1.0's size, pin edges and pin layers, but the pin
+placer, which spreads each port group along its edge from the netlist, put
+1,764 of the 1,972 signal pins elsewhere along their edge than in release
+1.0, by up to 67.4 um (LEF compared with release 1.0's, rebuilt by ``make
+layout`` at commit c46e507 with its final DEF MD5 09ef17f8). The next layout
+(r30) therefore takes every pin from release 1.0's DEF.
+
+The sign-off of this layout was started twice and stopped (r29).
