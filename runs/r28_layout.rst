@@ -113,8 +113,7 @@ EQUIVALENT to the RTL with ``scan_en`` at 0 (44 s), and ``make lanes`` passed
 ``runs/r28_final.png`` and ``runs/r28_congestion.png`` show r28's layout and
 its global-route congestion after the clock tree: 29 gcells over the
 capacity less the routing reserve, at the mouths of the macro channels and
-at the east edge's descriptor pins, where release 1.0's were. The README
-picture (``runs/wseg_layout.png``) is drawn from r28's final DEF.
+at the east edge's descriptor pins, where release 1.0's were.
 
 The abstract has release 1.0's size, pin edges and pin layers, but the pin
 placer, which spreads each port group along its edge from the netlist, put
