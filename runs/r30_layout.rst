@@ -61,7 +61,12 @@ Shift mode in the flow's timer with the routed parasitics: hold slack +7.1
 ps at FF (a scan link into ``u_cpl.entry[3][22]``), +28.3 ps from
 ``scan_en``, and setup slack 5,225.4 ps from ``scan_en`` at SS. ``make
 mode-check`` clocks 27,408 of 27,408 register and SRAM clock pins in each
-mode and finds 58,022 timed paths from ``scan_en`` in shift mode.
+mode and finds 58,022 timed paths from ``scan_en`` in shift mode. With
+release 1.1.1's shift constraints (commit c46e507) on the same netlist it
+fails: 1,442 of 27,408 clocked and no timed path from ``scan_en``
+(``clocked_registers_shift scan_en_timed_shift``); ``make mode-check-bad``,
+which puts the constant back into a copy of the present file, fails the same
+way.
 
 Every layout check passed (``make layout-checks``): rule report 0 shapes on
 the 1,584 reserved M7 tracks in the database, the GDS and the abstract,
