@@ -306,3 +306,35 @@ decided something is beside this file.
      - incremental, 8 nets
      - 0 router
      - as r26
+   * - r28
+     - 2fffcb5 (ring node mended, refill fix in the RTL), shift mode with
+       ``scan_en`` free
+     - layout to GDS and views (``make layout``); every layout check
+       passes; the pin placer moved 1,764 pins along their edges
+     - +36.8 routed, extracted
+     - 0
+     - +8.1 routed (FF), extracted
+     - 54 before the tree, 38 after; none short of tracks
+     - 0 router
+     - 20,520
+   * - r29
+     - a6f9d0b, then d0f970b
+     - whole sign-off of r28 from a clean checkout, twice, both stopped:
+       crossings failed in shift mode on the reset crossing listed for the
+       functional mode only (mended in d0f970b), then stopped for r30
+     - as r28
+     - 0
+     - as r28
+     - as r28
+     - 0 router
+     - as r28
+   * - r30
+     - 2023943 (r28's RTL and constraints, release 1.0's pins)
+     - layout to GDS and views (``make layout``), abstract byte for byte
+       release 1.0's; every layout check passes; release 1.3
+     - +32.4 routed, extracted
+     - 0
+     - +7.1 routed (FF), extracted
+     - 54 before the tree, 66 after; none short of tracks
+     - 0 router
+     - 20,534
