@@ -6,38 +6,28 @@ ASAP7 at 1.175 GHz. You place it in the NIC top as a macro and time it with
 its Liberty models. ``make layout`` builds every view below into
 ``build/pnr/views`` from a clean checkout.
 
-These notes describe release 1.1.1. Release 1.1.1 is release 1.1 with the
-ECO's sign-off configuration corrected, and release 1.1 is release 1.0's layout
-(commit 4765c1e, release run r21, SIGNOFF PASS with the release bars) with
-the RTL patched by the functional ECO in ``eco/``. ``make eco-layout`` builds
-its views into ``build/eco/pnr/views``. They are release 1.0's views: the
-DEF, netlist, SPEF, LEF, Liberty and SDC files are the same bytes, and only
-the GDS differs, in its time stamps. Every figure below that names r20 or
-r21 was measured on that layout.
+These notes describe release 1.3, a layout built from the RTL by ``make
+layout``. Every figure below that names r30 or r31 was measured on it: r30
+is the layout run, and r31 its whole sign-off from a clean checkout. Its
+abstract is release 1.0's LEF byte for byte, since every pin is placed
+where release 1.0 had it.
 
-Release 1.1.1 (commit 30c66c9) is signed off: its release run r25 ended
-SIGNOFF PASS with the release bars. Because the ECO's layout is the same
-file as its start, the sign-off's frozen check has nothing to measure on it
-and refuses it, so the ECO's configuration has no frozen table. The byte
-comparison of the ECO's DEF and netlist with release 1.0's (``make
-eco-frozen``) is the record that no cell or wire changed, and the sign-off's
-equivalence checks compare the patched RTL with the layout's netlist.
-Release 1.1 (commit e077fdf) is the same block, but its release run r24
-failed on a frozen table that compared the layout with itself, so it is not
-signed off by the command.
+Release 1.3 differs from release 1.1.1 in three ways that matter to you:
 
-Release 1.1 and the lane count
-------------------------------
+* The ring node never splits its own response frame. A forwarded frame that
+  arrives while the response is due leaves first, two ``ring_clk`` cycles
+  after it entered, and the response's two beats follow in consecutive
+  cycles. The response never leaves in the cycle right after a forwarded
+  lone beat.
+* The shift mode's constraints leave ``scan_en`` free, so every register is
+  clocked in both modes and ``scan_en`` is timed (see Test).
+* The RTL handles every ``LANES`` from 3 to 10, since the refill fix of
+  release 1.1 is in the RTL itself. ``make lanes`` runs every testbench run
+  at each of these counts. The delivered block has eight lanes.
 
-The ECO fixes the dispatcher's refill round robin (design review item R15).
-Release 1.0's RTL handles only ``LANES`` of 4 and 8 correctly. At 3, 5, 6, 7,
-9 and 10 lanes, a QP whose messages outnumber its lane's two wait entries can
-leave the rest in the lane's list for good, and the stores then fill and stop
-both inputs. The delivered eight-lane block is not affected: at eight lanes
-the patched RTL is proven equal to release 1.0's routed netlist, so no gate
-changed. If you build the RTL at another lane count, take it from release
-1.1 (``make eco-sources`` writes the patched sources into
-``build/eco/src``).
+Release 1.1.1 (commit 30c66c9) is release 1.0's layout with the refill fix
+proven to change no gate at eight lanes, and its views are release 1.0's. Its
+release scripts and patches stay in ``eco/`` and run at commit c46e507.
 
 Views
 -----
@@ -96,32 +86,32 @@ west and east edges and on M5 along the north edge:
 
 The supply pins are the block's M8 and M9 straps (``VDD`` and ``VSS``,
 1.6 um wide at a 10.8 um pitch). Connect the top's grid to them from M9 or
-above. The static IR drop inside the block was 1.31% on VSS and 1.29% on VDD
-at the workload's power (140.3 mW at TT) on r20, fed from the block's M9 pins,
-so the top's own drop must stay within the remaining 1.69% of the 3% budget.
+above. The static IR drop inside the block was 1.39% on VSS and 1.29% on VDD
+at the workload's power (140.3 mW at TT) on r31, fed from the block's M9 pins,
+so the top's own drop must stay within the remaining 1.61% of the 3% budget.
 
 Manufacturing rules
 -------------------
 
 The rule report (``wseg_rules.rpt``) is built from the routed database, the
 GDS and the abstract, and fails if any figure is not as the rules require.
-On r20 it reads:
+On r30 it reads:
 
 .. list-table::
    :header-rows: 1
 
    * - Rule
-     - r20
+     - r30
    * - Every third M7 track, from the die's west edge, reserved
      - 1,584 of 4,752 tracks reserved (the first at x = 0.016 um, 0.064 um
        pitch), with 0 block shapes on them in the database, the GDS and
        the abstract
    * - Clock trunks on M6 and M7 only
-     - 429 trunk nets, 8,845.4 um on M6 and 12,390.7 um on M7 (99.25%).
-       The 161.5 um below M6 lie within 0.5 um of a cell pin, where the via
+     - 487 trunk nets, 9,420.4 um on M6 and 12,079.6 um on M7 (99.20%).
+       The 173.3 um below M6 lie within 0.5 um of a cell pin, where the via
        stack meets the pin, and no trunk shape below M6 reaches further.
    * - One site of padding each side of a cell with six or more signal pins
-     - 22,891 such instances, all padded
+     - 23,204 such instances, all padded
 
 Timing
 ------
@@ -143,23 +133,23 @@ were 31 ps more pessimistic than flat timing at SS.
 
 ``make views-check`` times the routed layout flat and then each model in a
 wrapper, with every port at zero delay on its own clock, and compares the
-worst slack through each port. On r20 the models came within 0.67 ps of
-flat timing at SS (setup) and 0.30 ps at FF (hold) on all 1,885 timed ports. The
+worst slack through each port. On r30 the models came within 0.90 ps of
+flat timing at SS (setup) and 0.51 ps at FF (hold) on all 1,885 timed ports. The
 other 84 ports are the constant outputs and unread inputs that the
 interface reserves.
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock insertion delay, run r20
+   * - Clock insertion delay, run r30
      - SS
      - FF
    * - ``core_clk``, mean (range)
-     - 290 ps (264 to 316)
-     - 192 ps (179 to 211)
+     - 312 ps (291 to 331)
+     - 202 ps (187 to 218)
    * - ``ring_clk``, mean (range)
-     - 164 ps (158 to 169)
-     - 111 ps (108 to 114)
+     - 140 ps (138 to 142)
+     - 92 ps (91 to 93)
 
 The port budgets of the specification count from the mean clock arrival at
 the registers, so the written constraints give each port delay with a
@@ -199,12 +189,18 @@ Test
 
 The netlist has 17 scan chains of SDFH flip-flops: 16 of 1,701 flip-flops
 each on ``core_clk`` (``scan_in[15:0]`` to ``scan_out[15:0]``) and one of
-170 on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``), in r20. ASAP7's
+170 on ``ring_clk`` (``scan_in[16]`` to ``scan_out[16]``), in r30. ASAP7's
 scan flip-flop has only an inverted output, so a chain inverts its data once
 for every flip-flop on it.
 ``scan_en`` reaches every chain and every clock gate's test enable through its
-own buffer tree. The shift mode's constraints hold ``scan_en`` high and time
-both clocks at 10 ns.
+own buffer tree. The shift mode's constraints (``wseg_shift.sdc``) time both
+clocks at 10 ns and leave ``scan_en`` free, with 2 ns of input budget on each
+clock. Every register is then clocked through its gate, and the setup and
+hold of ``scan_en`` at every flip-flop and gate are timed. Keep ``scan_en``
+free in your own shift-mode timing. A constant 1 on it makes the timer drop
+the gates' CLK to GCLK arcs, which on r30 left 25,966 of the 27,408 register
+and SRAM clock pins without a clock (``make mode-check-bad``). The
+functional constraints hold ``scan_en`` at 0.
 
 What was not checked
 --------------------
@@ -215,6 +211,5 @@ What was not checked
 * The timing models have not been read by a top design.
 * Power takes its activity from a gate-level run without cell delays, so
   glitch power is left out.
-* The sign-off's comparison of the routed netlist with the RTL rests on
-  20,000 random cycles, not a proof, for 28 of its 86,082 compare points (the
-  dispatcher's port heads).
+* The release bars have not been run on release 1.3. Its whole sign-off,
+  r31, passed.

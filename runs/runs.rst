@@ -338,3 +338,14 @@ decided something is beside this file.
      - 54 before the tree, 66 after; none short of tracks
      - 0 router
      - 20,534
+   * - r31
+     - da29150 (release 1.3)
+     - whole sign-off from a clean checkout (``make signoff``, same final
+       DEF as r30): SIGNOFF PASS, 27 checks, both modes; every own check
+       passes; figures recorded
+     - +32.4 routed, extracted; +38.1 by the sign-off
+     - 0
+     - +7.1 routed (FF), extracted; +6.8 by the sign-off
+     - 54 before the tree, 66 after; none short of tracks
+     - 0 router
+     - 20,534 (20,236.8 by the sign-off)

@@ -7,86 +7,81 @@ segment to one of two TCP transmit engines, with one 64-bit completion per
 message. It is closed as one flat level on ASAP7 at 1.175 GHz, with 22 SRAM
 macros and about 96,000 instances after synthesis at eight lanes.
 
-<img src="runs/wseg_layout.png" alt="Layout of releases 1.0 and 1.1: SRAM rows north and south with their pin channels, the dispatcher on the west, the walker lanes and arbiter on the east, port groups on their edges" width="480">
+<img src="runs/wseg_layout.png" alt="Layout of release 1.3: SRAM rows north and south with their pin channels, the dispatcher on the west, the walker lanes and arbiter on the east, port groups on their edges" width="480">
 
-The picture is drawn from the final DEF by `flow/readme_picture.py` (`make
-eco-layout`). Each unit's standard cells are shown as a coloured density;
-cells without a unit in their name take the unit of their net neighbours.
+The picture is drawn from release 1.3's final DEF by
+`flow/readme_picture.py` (`make build/pnr/wseg.readme.png`). Each unit's
+standard cells are shown as a coloured density; cells without a unit in
+their name take the unit of their net neighbours.
 
-**Status: release 1.1.1 is commit 30c66c9 and is signed off: its release
-run r25 (`make eco-release` from a clean checkout of 30c66c9) ended SIGNOFF
-PASS with the release bars, 28 checks passing, and every own check of the
-ECO passed.**
-Release 1.1 is release 1.0's layout with the fix of the dispatcher's refill
-round robin (design review R15), made as a functional ECO in `eco/`. The
-patched RTL at eight lanes is proven equal to release 1.0's routed netlist,
-so no gate changed, and the ECO's DEF and netlist are byte for byte release
-1.0's. Release 1.1.1 has the same sources and layout; only the ECO's
-sign-off configuration changed. A layout that is the same file as its start
-gives the sign-off's frozen check nothing to measure, and the check refuses
-it on purpose, so the configuration has no frozen table and no goals on
-changed cells or rerouted nets. `make eco-frozen` compares the ECO's DEF and
-netlist with release 1.0's byte for byte and is the record that the layout
-did not change, and the sign-off's equivalence, gate-level, bench, mutant
-and coverage checks judge the patched RTL against that layout's netlist
-(record in `runs/r25_eco_release.rst`).
+**Status: release 1.3 (sources of commit da29150) is signed off: its whole
+sign-off r31 (`make signoff` from a clean checkout of da29150) ended
+SIGNOFF PASS with 27 checks, and every own check passed
+(`runs/r31_signoff.rst`).**
+Release 1.3 is a new layout built by `make layout` from the RTL (r30). Its
+ring node sends its own response frame whole and never right after a
+forwarded lone beat, its shift mode clocks every register and times
+`scan_en`, and its RTL carries the refill fix of release 1.1, so it handles
+every lane count from 3 to 10. Every pin stands where release 1.0 put it,
+and the abstract is release 1.0's LEF byte for byte. The release run with
+the release bars has not been run on it.
 
-Release 1.1 (commit e077fdf, sources of 7ba3cbf) is not signed off by the
-command: its release run r24 failed on that frozen check and on the five
-goals that need its figures, because its configuration still froze a layout
-against itself (`runs/r24_eco_release.rst`). Every other check passed
-there.
+Release 1.1.1 is commit 30c66c9, signed off by its release run r25
+(`runs/r25_eco_release.rst`): release 1.0's layout with the refill fix
+proven to change no gate at eight lanes. Release 1.1 (commit e077fdf) is
+the same block, not signed off by the command (r24). Release 1.0 is commit
+4765c1e, signed off by its release run r21; its RTL handles only 4 and 8
+lanes correctly. Release 1.2, spare cells and decap on release 1.1's
+database, was built and drilled (r26, r27) but not signed off or released.
+The ECO and spare scripts of releases 1.1 to 1.2 (`eco/`, `flow/spares.mk`,
+`flow/spare_*.tcl`, `flow/decap.tcl`, `flow/metal_eco.tcl`,
+`flow/functional_eco.tcl` and their configurations in `signoff/`) run at
+commit c46e507, whose make file includes them. The layout of release 1.3
+needs none of them, and they are outside the build and CI.
 
-Release 1.2, spare cells and decap on release 1.1's database, is being
-built and is not released: its layout (r26) keeps every start cell in place
-and passes every own check, and the metal-only ECO stage passed its drill
-(r27), but its whole sign-off and release run have not been run.
-
-Release 1.0 is commit 4765c1e, signed off: its release run r21 ended SIGNOFF
-PASS with the release bars (`runs/r21_release.rst`). Its RTL handles only 4
-and 8 lanes correctly; the shipped eight-lane block is not affected.
-
-Closed: timing at both corners in both modes, clocks, the stores' capacity
-(design review items R11 to R14), routing to GDS inside the outline fixed at
-freeze with no router violation, the manufacturability rules, the hand-off
-views that the Wainwright-SEG integration notes describe, and in release
-1.1 the lane counts from 3 to 10 and the ring's lone beats and commit point
-(design review R15 to R17). Open: global routing's overflow against its
-routing reserve, with no edge short of its tracks (the project's own row in
-`signoff/pending`), and release 1.2's sign-off (design review R18 and R19
-wait for it). The layout of releases 1.0, 1.1 and 1.1.1 is the same, so the
-figures below come from the release run r21; r23, r24 and r25 measured the
-same values (the record check of r25 found all 21 recorded figures equal to r23's). The runs are listed in `runs/runs.rst`.
+Closed: timing at both corners in both modes, with every register clocked
+in each mode and `scan_en` timed in shift mode, clocks, the stores'
+capacity (design review items R11 to R14), routing to GDS inside the outline
+fixed at freeze with no router violation, the manufacturability rules, the
+hand-off views that the Wainwright-SEG integration notes describe, the lane
+counts from 3 to 10, and the ring's lone beats, commit point and response
+frames (design review R15 to R17). Open: global routing's overflow against
+its routing reserve, with no edge short of its tracks (the project's own
+row in `signoff/pending`). The figures below come from release 1.3's
+layout run r30 and its whole sign-off r31. The runs are listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +42.9 ps by the sign-off; +34.5 ps by the flow's timer | sign-off `slack`, r21 final report |
-| Hold at FF | no violation | hold slack +7.3 ps by the sign-off; +7.4 ps by the flow's timer | sign-off `slack`, r21 final report |
-| Latency, accepted request to first descriptor | at most 16 cycles | 13 cycles | bench `latency` |
-| Lane throughput on the workload | at least 95% | 99.98% (999.8 descriptors per 1,000 cycles, 8 lanes) | bench `workload` |
-| Stores' capacity | 256 work requests, 128 read responses | reached: a stalled port's messages fill each store, and only a full store holds the inputs low | bench `long_message`, `reset_core` |
-| Instances | about 76,000 | 96,854 after synthesis (the dispatcher's lists add about 26,000); 96,430 logic cells; 119,150 placed cells routed, fillers and taps aside | synthesis report, sign-off `size` (r21) |
-| SLVT share | at most 25% | 7.0% after synthesis, 7.4% routed | r21 |
-| SRAM macros | 22 | 22 | r21 |
-| Outline | fixed at freeze: die 304.128 x 235.440 um | the same; starting utilization 62.6%, 66.6% routed | r21, `make outline-check`, sign-off |
-| Clock skew, SRAM clock pins included | at most 60 ps | 51.3 ps at SS, 31.9 ps at FF (core_clk); 51.0 ps by the sign-off | r21 `make clock-check`, sign-off `clocks` |
-| Clock-pin slew | at most 60 ps | 35.7 ps at SS; 25.6 ps by the sign-off | r21 `make clock-check`, sign-off `clocks` |
-| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 55 tracks before the tree and 47 after it over the routing reserve (listed) | r21 |
-| Router violations | none | 0 | r21, sign-off `routing` |
-| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r21) |
-| Static IR drop | at most 3% per rail | 1.31% (VSS), 1.29% (VDD), static, SRAM power estimated | sign-off `ir` (r21) |
-| Power at the workload | no limit given | 140.3 mW at TT, 105.9 mW of it in the SRAMs (estimated) | sign-off `power` (r21) |
-| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | rule report: 0 shapes on the 1,584 reserved tracks in the database, the GDS and the abstract; 99.25% of trunk wire on M6 and M7, the rest within 0.5 um of a pin; 22,891 instances with six or more signal pins, all padded | r21, `make rule-check` |
-| Scan chains | 17, every flip-flop | 17 chains, 27,386 flip-flops, shift test passes on every chain | r21, `make scan-shift` |
-| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0 in 65 s (own check), with the RTL allowed to power up in whatever state serves; the sign-off's own register comparison passes, with 28 of 86,082 points of the dispatcher's port heads resting on 20,000 random cycles | r21, `make equivalence-layout` |
-| Gate-level runs | the bench passes on both netlists | 24 of 24 items: every run passes on the synthesized and the routed netlist from four starts | sign-off `gatesim` (r21) |
-| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all built; the timing models' slack at every port within 0.67 ps of flat timing at SS and 0.30 ps at FF | r21, `make views-check` |
-| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r21) |
-| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r21) |
-| Bench time | twelve runs in at most 40 s | 33.7 s with the other checks running beside the bench (28.3 s in r20) | sign-off `bench` (r21) |
-| Sign-off | SIGNOFF PASS at both corners | release 1.0: SIGNOFF PASS with the release bars, 28 checks; release 1.1.1: SIGNOFF PASS with the release bars, 28 checks; release 1.1: SIGNOFF FAIL with the release bars, the frozen check and five goals on a layout frozen against itself | sign-off `--release`, r21, r25 and r24 |
-| Lane counts (release 1.1) | `LANES` 3 to 10 | 120 of 120 testbench runs pass, the new `lane_refill`, `lone_beat` and `ring_commit` among them; release 1.0's RTL fails `lane_refill` at 3 lanes | r23, `make eco-lanes`, `make eco-unpatched` |
-| Gate change of the ECO (release 1.1, 1.1.1) | none at eight lanes | patched RTL EQUIVALENT to release 1.0's routed netlist with `scan_en` at 0; the ECO's DEF and netlist byte for byte release 1.0's | r25, `make eco-equivalence`, `make eco-frozen` |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.175 GHz (851 ps) | setup slack +38.1 ps by the sign-off; +32.4 ps by the flow's timer | sign-off `slack` (r31), r30 final report |
+| Hold at FF | no violation | hold slack +6.8 ps by the sign-off in each mode; +7.1 ps by the flow's timer | sign-off `slack` (r31), r30 final report |
+| Shift mode | every register clocked, `scan_en` timed at 10 ns | 27,408 of 27,408 register and SRAM clock pins clocked in each mode; 58,022 timed paths from `scan_en`, setup slack +5.28 ns at SS by the sign-off; 1,442 clocked with `scan_en` held at 1 (bad copy, fails) | `make mode-check`, `make mode-check-bad`, sign-off `slack`, `clocks` (r30, r31) |
+| Latency, accepted request to first descriptor | at most 16 cycles | 13 cycles | bench `latency` (r31) |
+| Lane throughput on the workload | at least 95% | 99.98% (999.8 descriptors per 1,000 cycles, 8 lanes) | bench `workload` (r31) |
+| Stores' capacity | 256 work requests, 128 read responses | reached: a stalled port's messages fill each store, and only a full store holds the inputs low | bench `long_message`, `reset_core` (r31) |
+| Ring frames | a forwarded frame first, the node's response whole | `ring_collide` passes at every lane count and fails on the ring node without its fix | `make lanes`, `make ring-unfixed` (r31) |
+| Lane counts | `LANES` 3 to 10 | 128 of 128 testbench runs pass, `lane_refill`, `lone_beat`, `ring_commit` and `ring_collide` among them | `make lanes` (r31) |
+| Instances | about 76,000 | 96,272 after synthesis (the dispatcher's lists add about 26,000); 95,819 logic cells; 118,112 placed cells routed, fillers and taps aside | synthesis report (r30), sign-off `size` (r31) |
+| SLVT share | at most 25% | 6.8% after synthesis, 6.2% routed | r30, `make vt-check` |
+| SRAM macros | 22 | 22 | r31 |
+| Outline | fixed at freeze: die 304.128 x 235.440 um | the same; starting utilization 62.5%, 66.4% routed | r30, `make outline-check`, sign-off (r31) |
+| Pins | the abstract's pins | release 1.0's: the LEF is release 1.0's byte for byte | r30 |
+| Clock skew, SRAM clock pins included | at most 60 ps | 39.7 ps at SS, 30.8 ps at FF (core_clk); 42.0 ps by the sign-off | r30 `make clock-check`, sign-off `clocks` (r31) |
+| Clock-pin slew | at most 60 ps | 35.1 ps at SS; 24.8 ps by the sign-off | r30 `make clock-check`, sign-off `clocks` (r31) |
+| Global-route overflow | none before detailed routing | no gcell edge short of tracks; 54 tracks before the tree and 66 after it over the routing reserve (listed) | r30 |
+| Router violations | none | 0 | r30, sign-off `routing` (r31) |
+| Deck DRC, LVS | no class of error beyond a stock block's | drc: no marker of a rule that stock blocks keep, in the sampled windows; lvs: pass, SRAMs as black boxes | sign-off `drc`, `lvs` (r31) |
+| Static IR drop | at most 3% per rail | 1.39% (VSS), 1.29% (VDD), static, SRAM power estimated | sign-off `ir` (r31) |
+| Power at the workload | no limit given | 140.3 mW at TT, 105.8 mW of it in the SRAMs (estimated) | sign-off `power` (r31) |
+| Clock trunks on M6 and M7, reserved M7 tracks, padding | report on database and GDS | rule report: 0 shapes on the 1,584 reserved tracks in the database, the GDS and the abstract; 99.2% of trunk wire on M6 and M7, the rest within 0.5 um of a pin; 23,204 instances with six or more signal pins, all padded | r30, `make rule-check` |
+| Scan chains | 17, every flip-flop | 17 chains, 27,386 flip-flops, shift test passes on every chain | r31, `make scan-shift` |
+| Equivalence of the routed netlist with the RTL | proved | EQUIVALENT with `scan_en` at 0 in 34 s (own check), with the RTL allowed to power up in whatever state serves; the sign-off's own comparison proves every register and output | r31, `make equivalence-layout`, sign-off `equiv` |
+| Gate-level runs | the bench passes on both netlists | 24 of 24 items: every run passes on the synthesized and the routed netlist from four starts | sign-off `gatesim` (r31) |
+| Hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC, rule report | all built; the timing models' slack at every port within 0.90 ps of flat timing at SS and 0.51 ps at FF | r30, `make views-check` |
+| Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r31) |
+| Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r31) |
+| Bench time | twelve runs in at most 40 s | 14.5 s with the other checks running beside the bench | sign-off `bench` (r31) |
+| Sign-off | SIGNOFF PASS at both corners | release 1.3: SIGNOFF PASS, 27 checks (whole sign-off, release bars not run); release 1.1.1 and 1.0: SIGNOFF PASS with the release bars, 28 checks | sign-off, r31, r25 and r21 |
 
 The global router keeps a quarter of each layer's tracks for detailed
 routing, and leaves overflow against that reduced capacity at the mouths of
@@ -103,10 +98,10 @@ crossbar's priority between QPs, which the specification leaves free.
 
 The testbench rounds the clock period twice, so its core clock runs at
 852 ps for the 851 ps period; the sign-off's bench check notes it and
-accepts it within its 1%. It is left as it is in release 1.1, because the
-new `ring_commit` run repeats accesses at the two clocks' alignment (r22).
-The sign-off runs the testbench at eight lanes only; the other lane counts
-are run by `make eco-lanes`.
+accepts it within its 1%. It is left as it is, because the `ring_commit`
+and `ring_collide` runs repeat accesses at the two clocks' alignment. The
+sign-off runs the testbench's twelve runs of the plan at eight lanes only;
+the other lane counts and the four newer runs are run by `make lanes`.
 
 The block is closed as one flat level. There is no hierarchy of hardened
 blocks, so flat timing across levels does not apply.
