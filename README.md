@@ -155,18 +155,15 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks, the reference model's unit tests, synthesis and its equivalence with
 the RTL, the four-state run of the RTL, the layout at full size from the
 floorplan through detailed routing, the ECO stage, the GDS and the hand-off
-views, the flow report check against
-`signoff/pending`, the floorplan and scan check, the layout checks (clock
-tree, SLVT share, outline, manufacturing rules, timing models against flat
-timing), the scan shift through every
-chain, the four-state run and the equivalence of the routed netlist, the
-early sign-off on the placed DEF, and the release 1.1 ECO's short checks
-(`make eco-check`). It took 42 minutes (2,521 s) from a fresh clone with an
-empty HOME on 15 cores at commit 6b6eb70 on an otherwise idle machine, and
-44 minutes at 5f6e384 with other runs beside it; it took 34 minutes
-(2,027 s) at dfb7543. The work is the same at these commits, but every step
-ran 15 to 25% longer, the testbench's own runs too (50 s against 41 s), so
-the growth points to the machine's speed rather than to the project.
+views, the flow report check against `signoff/pending`, the floorplan and
+scan check, the layout checks (clock tree, SLVT share, outline,
+manufacturing rules, timing models against flat timing, registers clocked in
+each mode), the scan shift through every chain, the four-state run and the
+equivalence of the routed netlist, the early sign-off on the placed DEF,
+and the four newer testbench runs at 3 and 8 lanes with the ring fault
+(`make ring-check`). It took 15 minutes (918 s) from a fresh clone with an
+empty HOME on 15 cores at commit 074b5d6; the commits after it change only
+documents and records.
 `make signoff` runs the whole sign-off and every own check of the layout
 from a clean checkout; the whole sign-off is not part of CI. Other targets:
 
