@@ -7,8 +7,9 @@ its Liberty models. ``make layout`` builds every view below into
 ``build/pnr/views`` from a clean checkout.
 
 These notes describe release 1.3, a layout built from the RTL by ``make
-layout``. Every figure below that names r30 or r31 was measured on it: r30
-is the layout run, and r31 its whole sign-off from a clean checkout. Its
+layout``, and signed off by its release run r32 (SIGNOFF PASS with the
+release bars). Every figure below that names r30 or r31 was measured on it:
+r30 is the layout run, and r31 its whole sign-off from a clean checkout. Its
 abstract is release 1.0's LEF byte for byte, since every pin is placed
 where release 1.0 had it.
 
@@ -211,5 +212,3 @@ What was not checked
 * The timing models have not been read by a top design.
 * Power takes its activity from a gate-level run without cell delays, so
   glitch power is left out.
-* The release bars have not been run on release 1.3. Its whole sign-off,
-  r31, passed.

@@ -349,3 +349,14 @@ decided something is beside this file.
      - 54 before the tree, 66 after; none short of tracks
      - 0 router
      - 20,534 (20,236.8 by the sign-off)
+   * - r32
+     - 3fcfc0c (release 1.3, sources of da29150)
+     - release run from a clean checkout (``make release``, same final DEF
+       as r30 and r31): SIGNOFF PASS with the release bars, 28 checks;
+       record equal to r31's
+     - +32.4 routed, extracted; +38.1 by the sign-off
+     - 0
+     - +7.1 routed (FF), extracted; +6.8 by the sign-off
+     - 54 before the tree, 66 after; none short of tracks
+     - 0 router
+     - 20,534 (20,236.8 by the sign-off)

@@ -14,17 +14,18 @@ The picture is drawn from release 1.3's final DEF by
 standard cells are shown as a coloured density; cells without a unit in
 their name take the unit of their net neighbours.
 
-**Status: release 1.3 (sources of commit da29150) is signed off: its whole
-sign-off r31 (`make signoff` from a clean checkout of da29150) ended
-SIGNOFF PASS with 27 checks, and every own check passed
-(`runs/r31_signoff.rst`).**
+**Status: release 1.3 (sources of commit da29150) is signed off: its
+release run r32 (`make release` from a clean checkout of 3fcfc0c) ended
+SIGNOFF PASS with the release bars, 28 checks passing and every recorded
+figure equal to r31's (`runs/r32_release.rst`). Its whole sign-off r31
+(`make signoff` from a clean checkout of da29150) ended SIGNOFF PASS with
+27 checks, and every own check passed (`runs/r31_signoff.rst`).**
 Release 1.3 is a new layout built by `make layout` from the RTL (r30). Its
 ring node sends its own response frame whole and never right after a
 forwarded lone beat, its shift mode clocks every register and times
 `scan_en`, and its RTL carries the refill fix of release 1.1, so it handles
 every lane count from 3 to 10. Every pin stands where release 1.0 put it,
-and the abstract is release 1.0's LEF byte for byte. The release run with
-the release bars has not been run on it.
+and the abstract is release 1.0's LEF byte for byte.
 
 Release 1.1.1 is commit 30c66c9, signed off by its release run r25
 (`runs/r25_eco_release.rst`): release 1.0's layout with the refill fix
@@ -48,7 +49,8 @@ counts from 3 to 10, and the ring's lone beats, commit point and response
 frames (design review R15 to R17). Open: global routing's overflow against
 its routing reserve, with no edge short of its tracks (the project's own
 row in `signoff/pending`). The figures below come from release 1.3's
-layout run r30 and its whole sign-off r31. The runs are listed in
+layout run r30, its whole sign-off r31 and its release run r32. The runs
+are listed in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Source |
@@ -81,7 +83,7 @@ layout run r30 and its whole sign-off r31. The runs are listed in
 | Mutants caught | 26 of 30, 14 of 20 in control logic | 28 of 30, 18 of 20 | sign-off `mutants` (r31) |
 | Coverage | 90% of lines and branches | 99.8% of lines, 99.8% of branches | sign-off `coverage` (r31) |
 | Bench time | twelve runs in at most 40 s | 14.5 s with the other checks running beside the bench | sign-off `bench` (r31) |
-| Sign-off | SIGNOFF PASS at both corners | release 1.3: SIGNOFF PASS, 27 checks (whole sign-off, release bars not run); release 1.1.1 and 1.0: SIGNOFF PASS with the release bars, 28 checks | sign-off, r31, r25 and r21 |
+| Sign-off | SIGNOFF PASS at both corners | release 1.3: SIGNOFF PASS with the release bars, 28 checks, and the whole sign-off with 27; release 1.1.1 and 1.0: SIGNOFF PASS with the release bars, 28 checks | sign-off, r32, r31, r25 and r21 |
 
 The global router keeps a quarter of each layer's tracks for detailed
 routing, and leaves overflow against that reduced capacity at the mouths of
